@@ -9,7 +9,7 @@ package cms_pkg;
 
   // Write buffer of each tile, set from the first synthesis counts to bring
   // the placed total of eight tiles and the top nearest 211,000 cells
-  localparam int WB_ENTRIES = 24;
+  localparam int WB_ENTRIES = 22;
 
   // Crossbar input buffer depth per master, set by the credit loop
   localparam int XBAR_DEPTH = 6;

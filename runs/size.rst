@@ -68,3 +68,33 @@ The range allowed is 8 to 24, so ``WB_ENTRIES`` is set to 24, its largest value,
 is still projected about 3% short of 211,000 cells. The top came out at nearly twice its planned 19,000 cells (row
 ``top_size`` of ``signoff/pending``), and the tile at about 80% of its planned 24,000, so the shortfall is in the tile.
 These projections are replaced by the placed counts of both levels once their clock trees are built.
+
+Second choice, from the routed tile
+-----------------------------------
+
+The routed tile of run tile-route-1 (:doc:`tile_route`) has 21,052 cells without taps, about 1,500 more than the first
+projection: the clock tree, hold repair and the buffers on the scan controls added more than estimated. The top's
+placement top-place-6 (:doc:`top_place`) has 45,923 cells without taps and end caps. Its clock tree and hold repair are
+still estimated, at about 3,500 cells (the tile's tree and hold buffers scaled by the flop count), because the SRAM clock
+pins are tapped early and their inputs need little hold repair.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``WB_ENTRIES``
+     - tile, routed (projected)
+     - cluster, placed (projected)
+   * - 24
+     - 21,050
+     - 217,800
+   * - 22
+     - 20,270
+     - 211,600
+   * - 20
+     - 19,490
+     - 205,300
+
+One entry costs about 390 routed cells in the tile (342 synthesized, with the scan, clock and hold cells in proportion),
+or 3,120 in the cluster. ``WB_ENTRIES`` is set to 22 in ``rtl/cms_pkg.sv``, which comes nearest 211,000. The tile is
+rebuilt from synthesis with it, and the counts of the next routed tile and of the top after its clock tree replace
+these projections.
