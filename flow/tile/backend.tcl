@@ -15,13 +15,25 @@ set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
 set clock_root_buffer BUFx12_ASAP7_75t_R
 
 # Timing repair, in ps
-# The hold margin covers the block's hold loss when timed flat at the top.
+# Hold inside the tile reads 4 to 6 ps worse when the cluster is timed flat,
+# so the hold margin leaves 15 ps at FF.
 set setup_margin 10
-set hold_margin 10
+set hold_margin 15
 set slvt_limit 0.32
 
+# Electrical repair
+# Neither Liberty nor the constraints limit fanout, so the flow sets its own.
+# Slew and capacitance are repaired on global-route parasitics with a 20%
+# margin, which covers the step to extracted wires.
+set max_fanout 24
+set slew_margin 20
+set cap_margin 20
+
 # Global routing
-set routing_adjustment 0.25
+# With a flat 0.25, M2 and M3 carried 70% of the wire and detailed routing took
+# 1.5 h. Their larger adjustments move wire to M4 and M5. The placer never
+# reads these, since they are set just before global routing.
+set routing_adjustments {M2 0.55 M3 0.45 M4 0.2 M5 0.2 M6 0.25}
 
 # Detailed routing
 set route_iterations 64
@@ -47,7 +59,17 @@ proc write_flow_sdc {source target} {
   puts $channel "# check, so that repair leaves them alone while the shift paths stay timed."
   puts $channel "set_multicycle_path 9 -setup -from \[get_ports {scan_en scan_mode}\]"
   puts $channel "set_false_path -hold -from \[get_ports {scan_en scan_mode}\]"
+  puts $channel ""
+  puts $channel "# Fanout limit for repair, in the flow only"
+  puts $channel "set_max_fanout $::max_fanout \[current_design\]"
   close $channel
+}
+
+# Set the global-route adjustment of each layer
+proc set_routing_adjustments {} {
+  dict for {layer adjustment} $::routing_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
 }
 
 # Write the worst setup and hold slack of each corner to a summary

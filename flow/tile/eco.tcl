@@ -99,7 +99,7 @@ foreach net [$block getNets] {
 # New nets have no parasitics until extraction, so the margin covers their
 # wires.
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
-set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $routing_adjustment
+set_routing_adjustments
 global_route -start_incremental
 set slew_margin 20
 repair_design -slew_margin $slew_margin -verbose
@@ -162,8 +162,35 @@ if {[file exists $eco_dir/grt_congestion.rpt] && [file size $eco_dir/grt_congest
   error "incremental global route left congestion markers in $eco_dir/grt_congestion.rpt"
 }
 write_checkpoint $eco_dir/grt.odb
-detailed_route -output_drc $eco_dir/route_drc.rpt -output_maze $eco_dir/route_maze.log \
-  -droute_end_iter $route_iterations -drc_report_iter_step 10 -verbose 1
+
+# Route, and reroute the nets of pins without access
+# On a routed tile the router can stop with DRT-1231 on a pin that it finds no
+# access to, on a net that the ECO left alone. That net's wires are destroyed
+# too and the route runs again, up to three times.
+set attempt 1
+while {[catch {detailed_route -output_drc $eco_dir/route_drc.rpt -output_maze $eco_dir/route_maze.log \
+                 -droute_end_iter $route_iterations -drc_report_iter_step 10 -verbose 1} message]} {
+  if {![regexp {DRT-1231.*?Pin (\S+) does not have access point} $message -> pin_name]} {
+    error "ECO detailed route failed: $message"
+  }
+  if {$attempt >= 3} {
+    error "ECO detailed route: pin $pin_name still without access after $attempt attempts"
+  }
+  set split [string last / $pin_name]
+  set inst_name [string range $pin_name 0 [expr {$split - 1}]]
+  set inst [$block findInst $inst_name]
+  if {$inst eq "NULL"} { set inst [$block findInst [string map {\\ {}} $inst_name]] }
+  if {$inst eq "NULL"} {
+    error "ECO detailed route: no instance $inst_name for pin $pin_name"
+  }
+  set net [[$inst findITerm [string range $pin_name [expr {$split + 1}] end]] getNet]
+  if {$net eq "NULL" || [$net getWire] eq "NULL"} {
+    error "ECO detailed route: pin $pin_name has no wired net to reroute"
+  }
+  odb::dbWire_destroy [$net getWire]
+  incr attempt
+  puts "ECO detailed route: no access to $pin_name, wires of [$net getName] destroyed, attempt $attempt"
+}
 set antenna_nets [check_antennas -report_file $eco_dir/route_antennas.rpt]
 if {$antenna_nets > 0} {
   error "$antenna_nets nets break the antenna rules"

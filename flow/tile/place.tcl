@@ -20,6 +20,13 @@ check_supplies
 # The functional constraints are read first, so that the placer weights the
 # nets of the failing paths.
 read_sdc_strict $func_sdc
+
+# Limit fanout for repair
+# Neither Liberty nor the constraints limit fanout, so repair_design once left
+# a buffer with 97 loads whose slew broke the limit after routing. The limit
+# is set here for the flow only.
+set max_fanout 24
+set_max_fanout $max_fanout [current_design]
 global_placement -timing_driven -density $place_density -pad_left 1 -pad_right 1
 
 # Stitch the scan chains by location

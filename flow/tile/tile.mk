@@ -1,13 +1,13 @@
 # Tile flow
 
 TILE_BUILD := build/cms_tile
-TILE_THREADS := 4
+TILE_THREADS := 5
 TILE_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/cms_tile.json"))["files"]))')
 TILE_COMMON := flow/common/platform.tcl flow/common/session.tcl flow/tile/settings.tcl
 TILE_SDC := constraints/cms_tile.func.sdc constraints/cms_tile.shift.sdc
 
 TILE_BACKEND := flow/common/corners.tcl flow/tile/backend.tcl flow/tile/checks.tcl $(TILE_COMMON) $(TILE_SDC)
-TILE_BACKEND_THREADS := 6
+TILE_BACKEND_THREADS := 5
 TILE_KIT := $(FLOW_HOME)/platforms/asap7
 
 TILE_ENV = BUILD_DIR=$(TILE_BUILD) FLOW_THREADS=$(TILE_THREADS)
@@ -15,7 +15,7 @@ TILE_OPENROAD = $(TILE_ENV) openroad -no_init -no_splash -exit
 TILE_BACKEND_OPENROAD = BUILD_DIR=$(TILE_BUILD) FLOW_THREADS=$(TILE_BACKEND_THREADS) openroad -no_init -no_splash -exit
 
 .PHONY: tile-synth tile-floorplan tile-place tile-views tile-ir tile-check tile-check-bad tile-early tile-sdc-bad FORCE
-.PHONY: tile-cts tile-grt tile-route tile-final tile-gds tile-signoff tile-eco
+.PHONY: tile-cts tile-grt tile-route tile-final tile-gds tile-signoff tile-eco tile-grt-check-bad
 
 FORCE:
 
@@ -45,6 +45,8 @@ $(TILE_BUILD)/stamps/cts: flow/tile/cts.tcl $(TILE_BACKEND) $(TILE_BUILD)/place.
 $(TILE_BUILD)/stamps/repair: flow/tile/repair.tcl $(TILE_BACKEND) $(TILE_BUILD)/cts.odb FORCE
 	$(tile_stamp)
 $(TILE_BUILD)/stamps/grt: flow/tile/grt.tcl $(TILE_BACKEND) $(TILE_BUILD)/repair.odb FORCE
+	$(tile_stamp)
+$(TILE_BUILD)/stamps/grt_check: flow/tile/grt_check.tcl $(TILE_BACKEND) $(TILE_BUILD)/grt.odb FORCE
 	$(tile_stamp)
 $(TILE_BUILD)/stamps/route: flow/tile/route.tcl $(TILE_BACKEND) $(TILE_BUILD)/grt.odb FORCE
 	$(tile_stamp)
@@ -103,7 +105,15 @@ $(TILE_BUILD)/repair.odb: $(TILE_BUILD)/stamps/repair
 $(TILE_BUILD)/grt.odb: $(TILE_BUILD)/stamps/grt
 	$(TILE_BACKEND_OPENROAD) -log $(TILE_BUILD)/reports/grt.log flow/tile/grt.tcl
 
-$(TILE_BUILD)/route.odb: $(TILE_BUILD)/stamps/route
+# Slew, capacitance and fanout on the global routes, each corner alone
+$(TILE_BUILD)/reports/grt_electrical.rpt: $(TILE_BUILD)/stamps/grt_check
+	for corner in SS TT FF; do \
+	  CHECK_CORNER=$$corner $(TILE_BACKEND_OPENROAD) -log $(TILE_BUILD)/reports/grt_check_$$corner.log flow/tile/grt_check.tcl || exit 1; \
+	done
+	cat $(foreach corner,SS TT FF,$(TILE_BUILD)/reports/grt_electrical_$(corner).rpt) > $@
+
+# Detailed routing starts only on a clean electrical check
+$(TILE_BUILD)/route.odb: $(TILE_BUILD)/stamps/route | $(TILE_BUILD)/reports/grt_electrical.rpt
 	$(TILE_BACKEND_OPENROAD) -log $(TILE_BUILD)/reports/route.log flow/tile/route.tcl
 
 # Fill, final database, netlist and SPEF per corner
@@ -177,7 +187,7 @@ tile-place: $(TILE_BUILD)/place.odb $(TILE_BUILD)/reports/place.png
 tile-views: $(TILE_BUILD)/views/cms_tile.lef
 tile-ir: $(TILE_BUILD)/reports/ir_estimate.rpt
 tile-cts: $(TILE_BUILD)/repair.odb
-tile-grt: $(TILE_BUILD)/grt.odb
+tile-grt: $(TILE_BUILD)/grt.odb $(TILE_BUILD)/reports/grt_electrical.rpt
 tile-route: $(TILE_BUILD)/route.odb
 tile-final: $(TILE_BUILD)/final.odb $(TILE_BUILD)/final.gds $(TILE_BUILD)/views/cms_tile.lef $(TILE_BUILD)/reports/final.png
 tile-gds: $(TILE_BUILD)/final.gds
@@ -193,6 +203,16 @@ tile-check-bad: $(TILE_BUILD)/place.odb
 	@if CHECK_ODB=$(TILE_BUILD)/bad_floorplan.odb $(TILE_OPENROAD) scripts/check_floorplan.tcl; then \
 	  echo "tile-check-bad: the check passed a bad tile"; exit 1; \
 	else echo "tile-check-bad: the check failed, as it must"; fi
+
+# Expect the global-route check to fail on a tile with an overloaded net
+tile-grt-check-bad: $(TILE_BUILD)/grt.odb
+	CHECK_SOURCE_ODB=$< CHECK_ODB=$(TILE_BUILD)/bad_grt.odb $(TILE_OPENROAD) tests/cases/tile_grt_overloaded.tcl
+	@mkdir -p $(TILE_BUILD)/grt_check_bad/reports
+	@if CHECK_ODB=$(TILE_BUILD)/bad_grt.odb CHECK_CORNER=SS BUILD_DIR=$(TILE_BUILD)/grt_check_bad \
+	  FLOW_THREADS=$(TILE_BACKEND_THREADS) openroad -no_init -no_splash -exit \
+	  -log $(TILE_BUILD)/grt_check_bad/reports/grt_check.log flow/tile/grt_check.tcl; then \
+	  echo "tile-grt-check-bad: the check passed a bad tile"; exit 1; \
+	else echo "tile-grt-check-bad: the check failed, as it must"; fi
 
 # Expect the placement checks to stop on a constraint that matches nothing
 tile-sdc-bad: $(TILE_BUILD)/place.odb

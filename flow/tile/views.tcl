@@ -33,6 +33,17 @@ read_sdc $view_sdc
 # the first read are otherwise timed without them
 read_spef $build_dir/spef/cms_tile_$corner.spef
 
+# Record the mean clock arrival that the top balances to
+if {![get_property [get_clocks clk] is_propagated]} {
+  error "clk is not propagated in the view session"
+}
+set mean [mean_clock_arrival clk]
+set channel [open $report_dir/views_latency_$corner.rpt w]
+puts $channel "corner mean_arrival_ps source"
+puts $channel [format "%s %.1f %s" $corner $mean "$build_dir/final.odb $build_dir/spef/cms_tile_$corner.spef"]
+close $channel
+puts [format "View at %s: mean clock arrival %.1f ps, clock propagated" $corner $mean]
+
 # Write the timing view of this corner
 set lib_file $view_dir/cms_tile_$corner.lib
 write_timing_model -library_name cms_tile_$corner -cell_name cms_tile $lib_file.raw
