@@ -2311,8 +2311,9 @@ module cms_tb;
     bit mask_failed;
     int outcomes [2] = '{0, 0};
     logic [63:0] merge_data;
-    logic [7:0] merge_first [3] = '{8'h0f, 8'h3c, 8'h12};
-    logic [7:0] merge_second [3] = '{8'hf0, 8'hc3, 8'h40};
+    logic [7:0] merge_be;
+    logic [7:0] merge_lanes [4] = '{8'h0f, 8'h33, 8'h55, 8'h69};
+    int merge_words = 8 + 2 * cms_pkg::WB_ENTRIES;
 
     // Store hit, then loads of the line
     $display("cases: store hit invalidates, loads right behind");
@@ -2380,23 +2381,31 @@ module cms_tb;
     end
     wait_idle();
 
-    // Two partial stores with disjoint byte enables merging on every entry of
-    // every tile's write buffer. The second store carries the inverse data, so
-    // a merge that also writes the lanes it does not enable changes every byte.
-    $display("cases: disjoint partial stores merge into every write-buffer entry");
+    // Two partial stores with complementary byte enables merging on every
+    // write-buffer entry of every tile, all on bank 0. Eight full stores go
+    // first to use up the credits, so that each second store finds its first
+    // one still waiting. The first store of the first WB_ENTRIES pairs takes
+    // the lanes of merge_lanes and that of the next WB_ENTRIES pairs the other
+    // lanes, so every entry sees each lane left out of a merge once. The
+    // second store carries the inverse data.
+    $display("cases: complementary partial stores merge into every write-buffer entry");
     for (int k = 0; k < 8; k++) begin
-      for (int i = 0; i < 40; i++) begin
+      for (int i = 0; i < 8; i++) begin
+        push_op(k, STORE, 32'((k * merge_words + i) * 64), random64());
+      end
+      for (int i = 8; i < merge_words; i++) begin
         merge_data = random64();
-        push_op(k, STORE, 32'h2000 + 32'((k * 40 + i) * 64), merge_data, merge_first[i % 3]);
-        push_op(k, STORE, 32'h2000 + 32'((k * 40 + i) * 64), ~merge_data, merge_second[i % 3]);
+        merge_be = (i < 8 + cms_pkg::WB_ENTRIES) ? merge_lanes[k % 4] : ~merge_lanes[k % 4];
+        push_op(k, STORE, 32'((k * merge_words + i) * 64), merge_data, merge_be);
+        push_op(k, STORE, 32'((k * merge_words + i) * 64), ~merge_data, ~merge_be);
       end
     end
     wait_cores();
     wait_cycles(600);
     barrier_all();
     for (int k = 0; k < 8; k++) begin
-      for (int i = 0; i < 40; i++) begin
-        push_op(k, LOAD, 32'h2000 + 32'((((k + 1) % 8) * 40 + i) * 64), '0, 8'h00, 0, EXPECT_MISS);
+      for (int i = 8; i < merge_words; i++) begin
+        push_op(k, LOAD, 32'((((k + 1) % 8) * merge_words + i) * 64), '0, 8'h00, 0, EXPECT_MISS);
       end
     end
     wait_idle();
