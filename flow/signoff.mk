@@ -1,0 +1,101 @@
+# Full sign-off and the project's own sign-off scripts
+
+CHECKS_BUILD := build/checks
+SIGNOFF_TILE := build/signoff/cms_tile
+SIGNOFF_TOP := build/signoff/cobar_cms
+CHECKS_PYTHON := python3
+
+# Flow targets that carry each level to GDS, made one after another
+# The tile's also write its abstract and timing views, which the top reads. The
+# top's back end does not run its placement on its own, so that comes first.
+SIGNOFF_TILE_TARGETS ?= tile-final
+SIGNOFF_TOP_TARGETS ?= top-place top-final top-gds
+
+.PHONY: signoff signoff-tile signoff-top signoff-checks
+.PHONY: check-scan-tile check-scan-top check-flat-timing check-ir-placements check-layout-targets
+.PHONY: check-scan-bad check-flat-timing-bad check-ir-placements-bad check-layout-targets-bad check-bad
+
+# Every level from a clean checkout to GDS, sign-off at each, then the scripts
+# Each level runs in a make of its own, so that the top's makefile finds the
+# tile views built the step before. The tile is signed off into the default
+# folder, where the top's check of the levels looks for it. Make stops at the
+# first step that fails.
+signoff:
+	$(MAKE) signoff-tile
+	$(MAKE) signoff-top
+	$(MAKE) signoff-checks
+
+signoff-tile:
+	for target in $(SIGNOFF_TILE_TARGETS); do $(MAKE) $$target || exit 1; done
+	signoff run signoff/cms_tile.toml
+
+signoff-top:
+	for target in $(SIGNOFF_TOP_TARGETS); do $(MAKE) $$target || exit 1; done
+	signoff run signoff/cobar_cms.toml
+
+signoff-checks: check-scan-tile check-scan-top check-flat-timing check-ir-placements check-layout-targets
+
+# Scan shift through every chain of the signed-off netlists
+check-scan-tile:
+	$(CHECKS_PYTHON) scripts/signoff/scan_shift.py tile --tile-netlist $(SIGNOFF_TILE)/layout/final.v
+
+check-scan-top:
+	$(CHECKS_PYTHON) scripts/signoff/scan_shift.py top --tile-netlist $(SIGNOFF_TILE)/layout/final.v \
+	  --top-netlist $(SIGNOFF_TOP)/layout/final.v
+
+# Flat timing of the top with its eight tiles, each with its own parasitics
+check-flat-timing:
+	$(CHECKS_PYTHON) scripts/signoff/flat_timing.py \
+	  --tile-netlist $(SIGNOFF_TILE)/layout/final.v --tile-parasitics '$(SIGNOFF_TILE)/parasitics/{corner}.spef' \
+	  --top-netlist $(SIGNOFF_TOP)/layout/final.v --top-parasitics '$(SIGNOFF_TOP)/parasitics/{corner}.spef'
+
+# IR drop of each tile placement at 1.25 times the virus power
+check-ir-placements:
+	$(CHECKS_PYTHON) scripts/signoff/ir_placements.py --tile-report $(SIGNOFF_TILE) --top-report $(SIGNOFF_TOP)
+
+# SLVT share, tile utilization and channel widths
+check-layout-targets:
+	$(CHECKS_PYTHON) scripts/signoff/layout_targets.py \
+	  --tile-odb $(SIGNOFF_TILE)/layout/final.odb --top-odb $(SIGNOFF_TOP)/layout/final.odb
+
+# Bad cases: each must fail with the miss that it plants
+# expect_miss runs a check into a log, and passes only when the check fails
+# with the given PENDING line.
+define expect_miss
+@mkdir -p $(CHECKS_BUILD)
+@if $(2) > $(CHECKS_BUILD)/$(1).log 2>&1; then \
+  cat $(CHECKS_BUILD)/$(1).log; echo "$(1): the check passed a bad input"; exit 1; \
+elif grep -q -E '$(3)' $(CHECKS_BUILD)/$(1).log; then \
+  grep -E '^PENDING' $(CHECKS_BUILD)/$(1).log; echo "$(1): the check failed, as it must"; \
+else cat $(CHECKS_BUILD)/$(1).log; echo "$(1): the check failed for another reason"; exit 1; fi
+endef
+
+check-bad: check-scan-bad check-flat-timing-bad check-ir-placements-bad check-layout-targets-bad
+
+# A tile netlist with the scan input of one flop tied low
+check-scan-bad:
+	$(CHECKS_PYTHON) tests/cases/scan_chain_broken.py $(SIGNOFF_TILE)/layout/final.v $(CHECKS_BUILD)/scan_bad/final.v
+	$(call expect_miss,check-scan-bad,$(CHECKS_PYTHON) scripts/signoff/scan_shift.py tile \
+	  --tile-netlist $(CHECKS_BUILD)/scan_bad/final.v --out $(CHECKS_BUILD)/scan_tile_bad,^PENDING scan_shift_tile chain [0-9]+: no delay)
+
+# The top's functional constraints with a 900 ps clock
+check-flat-timing-bad:
+	$(call expect_miss,check-flat-timing-bad,$(CHECKS_PYTHON) scripts/signoff/flat_timing.py \
+	  --tile-netlist $(SIGNOFF_TILE)/layout/final.v --tile-parasitics '$(SIGNOFF_TILE)/parasitics/{corner}.spef' \
+	  --top-netlist $(SIGNOFF_TOP)/layout/final.v --top-parasitics '$(SIGNOFF_TOP)/parasitics/{corner}.spef' \
+	  --sdc tests/cases/flat_timing_fast_clock.sdc --out $(CHECKS_BUILD)/flat_timing_bad,^PENDING flat_timing_SS_setup worst slack -)
+
+# Hand-written sign-off outputs with 2.2% of top drop under u_tile5
+check-ir-placements-bad:
+	$(call expect_miss,check-ir-placements-bad,$(CHECKS_PYTHON) scripts/signoff/ir_placements.py \
+	  --tile-report tests/cases/ir_placements_bad/cms_tile --top-report tests/cases/ir_placements_bad/cobar_cms,^PENDING ir_u_tile5 VDD 3.187%)
+
+# A tile with half its cells SLVT and a sixth fewer, and a top with u_tile1 moved 3 um north
+check-layout-targets-bad:
+	for level in tile top; do \
+	  BAD_LEVEL=$$level BAD_OUT=$(CHECKS_BUILD)/layout_bad BAD_TILE_ODB=$(SIGNOFF_TILE)/layout/final.odb \
+	  BAD_TOP_ODB=$(SIGNOFF_TOP)/layout/final.odb openroad -no_init -no_splash -exit tests/cases/layout_targets_bad.tcl || exit 1; \
+	done
+	$(call expect_miss,check-layout-targets-bad,$(CHECKS_PYTHON) scripts/signoff/layout_targets.py \
+	  --tile-odb $(CHECKS_BUILD)/layout_bad/tile.odb --top-odb $(CHECKS_BUILD)/layout_bad/top.odb \
+	  --out $(CHECKS_BUILD)/layout_targets_bad,^layout_targets: FAIL, 3 misses)

@@ -1,0 +1,63 @@
+# Flat timing of the top with its eight tiles, one corner a session
+
+set corner $::env(FLAT_CORNER)
+sta::set_thread_count $::env(FLAT_THREADS)
+set kit $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+
+# Read the kit's cells at this corner and the SRAMs' typical views
+foreach vt {RVT LVT SLVT} {
+  read_liberty $kit/asap7sc7p5t_AO_${vt}_${corner}_nldm_211120.lib.gz
+  read_liberty $kit/asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib.gz
+  read_liberty $kit/asap7sc7p5t_OA_${vt}_${corner}_nldm_211120.lib.gz
+  read_liberty $kit/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+  read_liberty $kit/asap7sc7p5t_SIMPLE_${vt}_${corner}_nldm_211120.lib.gz
+}
+read_liberty $kit/fakeram7_64x256.lib
+read_liberty $kit/fakeram_256x64.lib
+
+# Link the tile's netlist under the top's
+read_verilog $::env(FLAT_TILE_NETLIST)
+read_verilog $::env(FLAT_TOP_NETLIST)
+link_design cobar_cms
+
+# Parasitics: the top's own, and the tile's under each instance
+if {$::env(FLAT_TOP_SPEF) ne ""} {
+  read_spef $::env(FLAT_TOP_SPEF)
+}
+set tiles [lsort [lmap cell [get_cells u_tile*] { get_full_name $cell }]]
+puts "FLAT tiles [llength $tiles]"
+foreach tile $tiles {
+  read_spef -path $tile $::env(FLAT_TILE_SPEF)
+}
+report_parasitic_annotation
+puts "FLAT parasitics"
+
+# Constrain with the top's functional SDC on propagated clocks, in ps and fF
+# The SDC's port budgets count from the mean clock arrival, which it measures
+# once the tree is marked as built.
+set_cmd_units -time ps -capacitance fF
+set ::clock_tree_built 1
+read_sdc $::env(FLAT_SDC)
+set_propagated_clock [all_clocks]
+puts "FLAT constrained"
+
+# Worst slack of every path
+foreach {check side} {setup max hold min} {
+  puts [format "SLACK %s %.1f" $check [sta::time_sta_ui [sta::worst_slack_cmd $side]]]
+  report_checks -path_delay $side -format full_clock_expanded -digits 4
+}
+
+# Worst paths through a tile's boundary pins
+set boundary [get_pins -quiet [lmap tile $tiles { string cat $tile /* }]]
+puts "FLAT boundary_pins [llength $boundary]"
+foreach {check side} {setup max hold min} {
+  set paths [find_timing_paths -path_delay $side -through $boundary -group_path_count 10 -endpoint_path_count 1 -unique_paths_to_endpoint]
+  foreach path $paths {
+    puts [format "PATH %s %.1f %s %s" $check [get_property $path slack] \
+      [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+  }
+  if {[llength $paths]} {
+    report_checks -path_delay $side -through $boundary -format full_clock_expanded -digits 4
+  }
+}
+puts "FLAT done"
