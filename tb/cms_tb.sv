@@ -1091,6 +1091,10 @@ module cms_tb;
     rst_n = 1'b0;
     presetn = 1'b0;
     repeat (6) @(posedge pclk);
+
+    // Turn the design's assertions on once both resets have reached every
+    // register, since a random start can hold any state until then
+    $asserton;
     #3.1;
     presetn = 1'b1;
     @(posedge clk);
@@ -2516,6 +2520,9 @@ module cms_tb;
     random_state = random_state ^ (64'(seed) * 64'h2545_f491_4f6c_dd1d);
     void'(random32());
     $display("test %s, seed %0d, clk period %0.3f ns", test_name, seed, period_ns);
+
+    // Hold the design's assertions off until the power-up reset has acted
+    $assertoff;
     case (test_name)
       "workload": test_workload();
       "barrier": test_barrier();
