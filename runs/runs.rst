@@ -119,3 +119,23 @@ One row for each run of the flow that decided something, failed ones included. S
      - 445 (stopped)
      - (not read)
      - :doc:`tile_eco`
+   * - tile-route-2
+     - cms_tile
+     - routed, GDS, sign-off (22 entries)
+     - +27.0
+     - 0
+     - +5.4 (FF)
+     - 0
+     - 0
+     - 3,478
+     - :doc:`tile_route2`
+   * - top-place-7
+     - cobar_cms
+     - detailed placement (22-entry tile)
+     - -23.9
+     - -23.9
+     - (not read)
+     - (none)
+     - (none)
+     - (not read)
+     - :doc:`top_route`

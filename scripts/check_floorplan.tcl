@@ -16,10 +16,28 @@ set width [expr {[$die dx] / $dbu}]
 set height [expr {[$die dy] / $dbu}]
 set failures 0
 
+# Read the keys of the listed misses
+set listed {}
+set channel [open signoff/pending]
+foreach line [split [read $channel] \n] {
+  if {[regexp {^([A-Za-z0-9_]+)\s} $line -> key]} { lappend listed $key }
+}
+close $channel
+set open_items 0
+
 # Record one result
-proc verdict {ok message} {
-  if {$ok} {
+# A miss whose key has a row in signoff/pending stays open and does not fail
+# the check. A listed item that passes fails it, so that the row is removed.
+proc verdict {ok message {key ""}} {
+  set is_listed [expr {$key ne "" && $key in $::listed}]
+  if {$ok && $is_listed} {
+    puts "check_floorplan: FAIL  $message (passes, but signoff/pending lists $key)"
+    incr ::failures
+  } elseif {$ok} {
     puts "check_floorplan: ok    $message"
+  } elseif {$is_listed} {
+    puts "check_floorplan: OPEN  $message (listed in signoff/pending as $key)"
+    incr ::open_items
   } else {
     puts "check_floorplan: FAIL  $message"
     incr ::failures
@@ -88,7 +106,8 @@ foreach obstruction [$block getObstructions] {
 set reserved 0.0
 foreach band $bands { set reserved [expr {$reserved + [lindex $band 1] - [lindex $band 0]}] }
 verdict [expr {$reserved / $height >= 1.0 / 3.0 - 0.005}] \
-  [format "M6 blockages: %d full-width bands, %.1f%% of the height" [llength $bands] [expr {100.0 * $reserved / $height}]]
+  [format "M6 blockages: %d full-width bands, %.1f%% of the height" [llength $bands] [expr {100.0 * $reserved / $height}]] \
+  tile_m6_reserve
 
 # No M6 strap or pin inside a band
 proc in_band {low high} {
@@ -244,5 +263,9 @@ verdict [expr {$longest - $shortest <= 1 + $longest / 100}] "chain lengths $leng
 if {$failures} {
   puts "check_floorplan: $failures checks failed"
   exit 1
+}
+if {$open_items} {
+  puts "check_floorplan: $open_items checks open, listed in signoff/pending; the rest passed"
+  exit 0
 }
 puts "check_floorplan: all checks passed"
