@@ -3,7 +3,6 @@ package cms_ref_model;
 
   localparam int NUM_CORES = 8;
   localparam int DMA_WRITER = 8;
-  localparam int NUM_WRITERS = 9;
   localparam int MEMORY_WORDS = 4096;
   localparam int MEMORY_BYTES = 32768;
   localparam int NUM_LINES = 1024;
@@ -120,13 +119,24 @@ package cms_ref_model;
   class cluster_model;
     byte_version history [MEMORY_BYTES][$];
     byte_version own_last [NUM_CORES][MEMORY_BYTES];
-    byte_version unsettled [NUM_WRITERS][$];
+    // Keep the writes of every writer in one queue. Verilator (5.046) keeps only the last
+    // push_back into a queue held in an array whose size is not a power of two.
+    byte_version unsettled [$];
     longint line_invalidated [NUM_CORES][NUM_LINES];
     longint last_refill [NUM_CORES][NUM_LINES];
     bit may_be_valid [NUM_CORES][NUM_LINES];
     core_request outstanding [NUM_CORES][$];
     int next_serial;
     longint read_from;
+
+    // Load checks that accepted more than one value for a byte
+    int checked_loads;
+    int loose_loads;
+    int unknown_loads;
+    int checked_reads;
+    int loose_reads;
+    int unknown_reads;
+    int widest_choice;
 
     // Settings as held in the clk domain
     logic [16:0] window_base;
@@ -162,6 +172,13 @@ package cms_ref_model;
       end
       clear_views(0);
       next_serial = 0;
+      checked_loads = 0;
+      loose_loads = 0;
+      unknown_loads = 0;
+      checked_reads = 0;
+      loose_reads = 0;
+      unknown_reads = 0;
+      widest_choice = 0;
       worst_release_latency = -1;
       measured_releases = 0;
       reset_settings();
@@ -281,7 +298,7 @@ package cms_ref_model;
       v.done = NEVER;
       prune(b);
       history[b].push_back(v);
-      unsettled[writer].push_back(v);
+      unsettled.push_back(v);
       if (writer < NUM_CORES) begin
         own_last[writer][b] = v;
       end
@@ -304,23 +321,33 @@ package cms_ref_model;
     endfunction
 
     function void mark_done(int writer, longint at);
-      foreach (unsettled[writer][i]) begin
-        byte_version v = unsettled[writer][i];
-        v.done = at;
-        v.settled = at;
+      byte_version waiting [$];
+      foreach (unsettled[i]) begin
+        if (unsettled[i].writer == writer) begin
+          unsettled[i].done = at;
+          unsettled[i].settled = at;
+        end else begin
+          waiting.push_back(unsettled[i]);
+        end
       end
-      unsettled[writer].delete();
+      unsettled = waiting;
     endfunction
 
     // Writes caught by a reset are either applied or lost before it ends
     function void mark_lost(longint at);
-      for (int w = 0; w < NUM_WRITERS; w++) begin
-        foreach (unsettled[w][i]) begin
-          byte_version v = unsettled[w][i];
-          v.settled = at;
-        end
-        unsettled[w].delete();
+      foreach (unsettled[i]) begin
+        unsettled[i].settled = at;
       end
+      unsettled.delete();
+    endfunction
+
+    // Whether a reader may still see version v of byte b
+    function bit version_visible(int b, byte_version v, longint from, longint latest, int core, longint accepted,
+                                 byte_version own);
+      if (v.accepted > latest) return 1'b0;
+      if (v.writer == core && core >= 0 && v.accepted >= accepted) return 1'b0;
+      if (own != null && v != own && ordered_after(own, v)) return 1'b0;
+      return !superseded(b, v, from);
     endfunction
 
     function string allowed_text(int b, longint from, longint latest, int core, longint accepted,
@@ -328,10 +355,7 @@ package cms_ref_model;
       string text = "";
       for (int i = 0; i < history[b].size(); i++) begin
         byte_version v = history[b][i];
-        if (v.accepted > latest) continue;
-        if (v.writer == core && core >= 0 && v.accepted >= accepted) continue;
-        if (superseded(b, v, from)) continue;
-        if (own != null && v != own && ordered_after(own, v)) continue;
+        if (!version_visible(b, v, from, latest, core, accepted, own)) continue;
         if (!v.known) text = {text, " any"};
         else text = {text, $sformatf(" %02h", v.value)};
       end
@@ -342,27 +366,65 @@ package cms_ref_model;
                               longint accepted, byte_version own);
       for (int i = 0; i < history[b].size(); i++) begin
         byte_version v = history[b][i];
-        if (v.accepted > latest) continue;
-        if (v.writer == core && core >= 0 && v.accepted >= accepted) continue;
         if (v.known && v.value != value) continue;
-        if (own != null && v != own && ordered_after(own, v)) continue;
-        if (superseded(b, v, from)) continue;
-        return 1'b1;
+        if (version_visible(b, v, from, latest, core, accepted, own)) return 1'b1;
       end
       return 1'b0;
+    endfunction
+
+    // Count the values a byte may take, 256 for an unknown one
+    function int byte_choices(int b, longint from, longint latest, int core, longint accepted, byte_version own);
+      logic [255:0] seen;
+      int count;
+      seen = '0;
+      count = 0;
+      for (int i = 0; i < history[b].size(); i++) begin
+        byte_version v = history[b][i];
+        if (!version_visible(b, v, from, latest, core, accepted, own)) continue;
+        if (!v.known) return 256;
+        if (!seen[v.value]) begin
+          seen[v.value] = 1'b1;
+          count++;
+        end
+      end
+      return count;
     endfunction
 
     function string check_word(int word, logic [63:0] data, longint from, longint latest, int core,
                                longint accepted, byte_version own [8]);
       string text = "";
+      int widest = 0;
       for (int i = 0; i < 8; i++) begin
         int b = word * 8 + i;
+        int choices = byte_choices(b, from, latest, core, accepted, own[i]);
+        if (choices > widest) widest = choices;
+        if (choices < 256 && choices > widest_choice) widest_choice = choices;
         if (!byte_allowed(b, data[8*i +: 8], from, latest, core, accepted, own[i])) begin
           text = {text, $sformatf(" byte %0d is %02h, allowed%s;", i, data[8*i +: 8],
                                   allowed_text(b, from, latest, core, accepted, own[i]))};
         end
       end
+
+      // Count checks with a choice of values, and those with an unknown byte
+      if (core >= 0) begin
+        checked_loads++;
+        if (widest > 1) loose_loads++;
+        if (widest == 256) unknown_loads++;
+      end else begin
+        checked_reads++;
+        if (widest > 1) loose_reads++;
+        if (widest == 256) unknown_reads++;
+      end
       return text;
+    endfunction
+
+    function string check_summary();
+      string text;
+      text = $sformatf("loose checks: %0d of %0d core loads (%0d on an unknown byte)", loose_loads, checked_loads,
+                       unknown_loads);
+      text = {text, $sformatf(" and %0d of %0d DMA read beats (%0d on an unknown byte) accepted more than one value,",
+                              loose_reads, checked_reads, unknown_reads)};
+      return {text, $sformatf(" at most %0d stored values for one byte", widest_choice)};
     endfunction
 
     function bit in_region(logic [9:0] line, logic [26:0] base, logic [26:0] mask);
@@ -458,6 +520,7 @@ package cms_ref_model;
       int latency;
       bit hit;
       bit waited_hit;
+      longint from;
       if (outstanding[c].size() == 0) begin
         return "response with no request outstanding";
       end
@@ -508,7 +571,11 @@ package cms_ref_model;
                 outstanding[c][0].behind_miss = 1'b1;
               end
             end
-            data_error = check_word(int'(r.address[14:3]), data, r.invalidated, hit ? r.accepted : now, c,
+
+            // Judge a miss from its acceptance, because its refill reads the banks after it
+            from = r.invalidated;
+            if (!hit && !r.behind_miss && r.accepted > from) from = r.accepted;
+            data_error = check_word(int'(r.address[14:3]), data, from, hit ? r.accepted : now, c,
                                     r.accepted, r.own);
             if (data_error != "") begin
               error = {error, $sformatf(" LOAD %h accepted at cycle %0d, latency %0d, data %h:%s", r.address,
@@ -652,9 +719,7 @@ package cms_ref_model;
         history[b].delete();
         history[b].push_back(fixed_version(1'b1, 8'h00, now));
       end
-      for (int w = 0; w < NUM_WRITERS; w++) begin
-        unsettled[w].delete();
-      end
+      unsettled.delete();
       for (int c = 0; c < NUM_CORES; c++) begin
         for (int l = 0; l < NUM_LINES; l++) begin
           line_invalidated[c][l] = now;

@@ -1113,6 +1113,7 @@ module cms_tb;
     $display("cycles %0d, accepted per core %0d %0d %0d %0d %0d %0d %0d %0d, DMA writes %0d reads %0d, releases %0d",
              cycle, accepted_total[0], accepted_total[1], accepted_total[2], accepted_total[3], accepted_total[4],
              accepted_total[5], accepted_total[6], accepted_total[7], writes_done, reads_done, model.releases);
+    $display("%s", model.check_summary());
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
