@@ -30,6 +30,14 @@ interface leaves free and rejects the rest.
 * AXI responses are checked for ID, ``rlast``, the response code of every beat, read data against the memory model,
   and stable payload while ``axi_rready`` or ``axi_bready`` is low.
 
+Unsettled writes are kept in one queue. Verilator 5.046 was seen to lose all but the last element pushed onto a queue
+that sits in an unpacked array of nine, which had left older versions of a byte unsettled and let loads pass with any
+value ever stored to it (corrected in commit ``63efacb``). A load that misses is judged from the cycle it is accepted,
+since the specification reads the banks after acceptance. At the end of each run the model prints how many load checks
+accepted more than one value for some byte and how many read a byte never written since power-up, so that the
+remaining freedom is visible. Most of it is in the flush, reset and random runs, which read bytes never written, and
+in the workload, where other cores' stores stay unsettled without a barrier in between.
+
 Runs
 ----
 
@@ -238,11 +246,18 @@ Mutants
 -------
 
 Sign-off draws mutants from the RTL and counts one as caught when some run fails or hangs (``signoff run
-signoff/cobar_cms.toml --only bench,mutants``). At the top, 28 of the 30 mutants over all modules are caught, against
-a bar of 26, and 18 of the 20 in control logic, against 14. At the tile
-level (``signoff run signoff/cms_tile.toml --only mutants``) the first draw caught 21 of 30 and 13 of 20, below both
-bars. The tests added since then for its survivors have not yet been run through the tile's draw. Each survivor of the
-first draw was answered by a test, not by a change of the design.
+signoff/cobar_cms.toml --only bench,mutants``). With 22 write-buffer entries and the bench of commit ``0592bba``, the
+top's draw caught 27 of 30 mutants over all modules, against a bar of 26, and 18 of 20 in control logic, against 14.
+The tile's draw, in its full sign-off of run tile-route-2, caught 27 of 30 and 15 of 20. The two control survivors at
+the top (merges into write-buffer entries of tiles 2 and 0) corrupted load data that the reference model accepted,
+because of the queue fault described under `Reference model`_. With the model corrected (commit ``63efacb``), a local
+sweep of the same draw, at -O0 and with a longer time-out than sign-off's, caught all 20. Sign-off's own run of the
+corrected bench is the mutants step of CI. Each survivor was answered by a test, not by a change of the design.
+
+The tile's three remaining survivors cannot be seen at its ports. The refill way register's reset value is always
+overwritten by the refill start that first makes it matter. The beat clock-gate enable of the last refill beat only
+changes ``l1_wdata`` while ``l1_we`` is low. The reset value of bit 0 of ``xbar_req_be`` lasts only until the first
+request, and the interface gives the byte enables no meaning without ``xbar_req_valid``.
 
 .. list-table::
    :header-rows: 1
@@ -259,8 +274,8 @@ first draw was answered by a test, not by a change of the design.
    * - APB access that waits for the ``clk`` domain to leave reset
      - APB read from the first ``pclk`` cycle after ``rst_n`` rises (``test=reset_core``)
    * - byte enables of a merge in one write-buffer entry (control)
-     - full and partial store pairs to 320 distinct words from all tiles on bank 0 (``test=cases``); both mutants of
-       this kind at the top still survive
+     - pairs of partial stores with complementary byte enables merging into every write-buffer entry of every tile
+       behind a backed-up bank, so that every lane of every entry is left out of a merge once (``test=cases``)
    * - reset value of the DMA port's open write burst (control)
      - W beats offered before AW (``test=dma``, ``test=random +seed=1``, ``test=reset_core``)
 
