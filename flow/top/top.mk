@@ -1,7 +1,7 @@
 # Top-level flow
 
 TOP_BUILD := build/cobar_cms
-TOP_THREADS := 4
+TOP_THREADS := 6
 TOP_RTL = $(RTL)
 TOP_COMMON := flow/common/platform.tcl flow/common/session.tcl flow/top/settings.tcl
 
@@ -13,6 +13,7 @@ TOP_ENV = TOP_BUILD=$(TOP_BUILD) TOP_TILE_DIR=$(TOP_TILE_DIR) FLOW_THREADS=$(TOP
 TOP_OPENROAD = $(TOP_ENV) openroad -no_init -no_splash -exit
 
 .PHONY: top-synth top-floorplan top-ir top-place top-picture top-check top-check-bad top-early FORCE
+.PHONY: top-cts top-grt top-route top-final top-gds top-final-picture top-signoff
 
 # Stamp a stage's inputs by content
 # The stamp is rewritten only when the hashes change, so a stage runs again
@@ -30,13 +31,39 @@ $(TOP_BUILD)/stamps/synth: flow/top/synth.tcl $(TOP_RTL) FORCE
 $(TOP_BUILD)/stamps/placeholder: flow/top/tile_placeholder.py rtl/cms_tile.sv FORCE
 	$(top_stamp)
 $(TOP_BUILD)/stamps/floorplan: flow/top/floorplan.tcl flow/common/scan.tcl $(TOP_COMMON) constraints/cobar_cms.func.sdc $(TOP_BUILD)/1_synth.v $(if $(findstring placeholder,$(TOP_TILE_DIR)),$(TOP_TILE_VIEWS)) FORCE
-	$(call top_stamp,$(if $(findstring placeholder,$(TOP_TILE_DIR)),,$(TOP_TILE_VIEWS)))
+	$(call top_stamp,,$(if $(findstring placeholder,$(TOP_TILE_DIR)),,$(TOP_TILE_VIEWS)))
 $(TOP_BUILD)/stamps/power_grid: flow/top/power_grid.tcl $(TOP_COMMON) $(TOP_BUILD)/2_floorplan.odb FORCE
 	$(top_stamp)
 $(TOP_BUILD)/stamps/ir_estimate: flow/top/ir_estimate.tcl $(TOP_COMMON) $(TOP_BUILD)/3_power_grid.odb FORCE
 	$(top_stamp)
 $(TOP_BUILD)/stamps/place: flow/top/place.tcl flow/common/scan.tcl flow/common/corners.tcl $(TOP_COMMON) constraints/cobar_cms.func.sdc $(TOP_BUILD)/3_power_grid.odb FORCE
 	$(top_stamp)
+
+# Back-end stages
+# The placed database and the tile's views are hashed, not named as
+# prerequisites, so that the back end never reruns placement or the tile flow
+# on its own. Run make top-place first.
+TOP_BACKEND := flow/top/backend.tcl flow/common/corners.tcl $(TOP_COMMON) constraints/cobar_cms.func.sdc
+TOP_BACKEND_THREADS := 6
+TOP_TILE_TIMING := $(TOP_TILE_VIEWS) $(TOP_TILE_DIR)/cms_tile_FF.lib build/cms_tile/reports/final_latency.rpt
+TOP_BACKEND_OPENROAD = TOP_BUILD=$(TOP_BUILD) TOP_TILE_DIR=$(TOP_TILE_DIR) FLOW_THREADS=$(TOP_BACKEND_THREADS) \
+  openroad -no_init -no_splash -exit
+TOP_KIT := $(FLOW_HOME)/platforms/asap7
+
+$(TOP_BUILD)/stamps/cts_tree: flow/top/cts_tree.tcl $(TOP_BACKEND) FORCE
+	$(call top_stamp,,$(TOP_BUILD)/4_place.odb $(TOP_TILE_TIMING))
+$(TOP_BUILD)/stamps/cts: flow/top/cts.tcl $(TOP_BACKEND) $(TOP_BUILD)/5_1_cts_tree.odb FORCE
+	$(call top_stamp,,$(TOP_TILE_TIMING))
+$(TOP_BUILD)/stamps/repair: flow/top/repair.tcl $(TOP_BACKEND) $(TOP_BUILD)/5_1_cts.odb FORCE
+	$(top_stamp)
+$(TOP_BUILD)/stamps/grt: flow/top/grt.tcl $(TOP_BACKEND) $(TOP_BUILD)/5_2_repair.odb FORCE
+	$(top_stamp)
+$(TOP_BUILD)/stamps/route: flow/top/route.tcl $(TOP_BACKEND) $(TOP_BUILD)/6_grt.odb FORCE
+	$(top_stamp)
+$(TOP_BUILD)/stamps/final: flow/top/final.tcl $(TOP_BACKEND) $(TOP_BUILD)/7_route.odb FORCE
+	$(top_stamp)
+$(TOP_BUILD)/stamps/gds: flow/top/top.mk $(TOP_BUILD)/final.def FORCE
+	$(call top_stamp,,build/cms_tile/final.gds $(TOP_TILE_DIR)/cms_tile.lef)
 
 # Synthesis, with the tile and the SRAM macros as black boxes
 $(TOP_BUILD)/1_synth.v: $(TOP_BUILD)/stamps/synth
@@ -66,6 +93,64 @@ $(TOP_BUILD)/4_place.odb: $(TOP_BUILD)/stamps/place
 $(TOP_BUILD)/reports/cobar_cms_place.png: $(TOP_BUILD)/4_place.odb flow/top/picture.tcl flow/top/picture.py
 	$(TOP_OPENROAD) flow/top/picture.tcl
 	$(PYTHON_EXE) flow/top/picture.py --boxes $(TOP_BUILD)/4_place.boxes --out $@
+
+# Clock tree, then the tiles' balance and the SRAM taps, then setup and hold
+# repair with SS and FF loaded
+$(TOP_BUILD)/5_1_cts_tree.odb: $(TOP_BUILD)/stamps/cts_tree
+	$(TOP_BACKEND_OPENROAD) -log $(TOP_BUILD)/reports/cts_tree.log flow/top/cts_tree.tcl
+
+$(TOP_BUILD)/5_1_cts.odb: $(TOP_BUILD)/stamps/cts
+	$(TOP_BACKEND_OPENROAD) -log $(TOP_BUILD)/reports/cts.log flow/top/cts.tcl
+
+$(TOP_BUILD)/5_2_repair.odb: $(TOP_BUILD)/stamps/repair
+	$(TOP_BACKEND_OPENROAD) -log $(TOP_BUILD)/reports/repair.log flow/top/repair.tcl
+
+# Global and detailed route
+$(TOP_BUILD)/6_grt.odb: $(TOP_BUILD)/stamps/grt
+	$(TOP_BACKEND_OPENROAD) -log $(TOP_BUILD)/reports/grt.log flow/top/grt.tcl
+
+$(TOP_BUILD)/7_route.odb: $(TOP_BUILD)/stamps/route
+	$(TOP_BACKEND_OPENROAD) -log $(TOP_BUILD)/reports/route.log flow/top/route.tcl
+
+# Fill, final database, netlists and SPEF per corner
+# Sign-off reads the synthesized netlist as synth.v.
+$(TOP_BUILD)/final.odb $(TOP_BUILD)/final.def $(TOP_BUILD)/final.v &: $(TOP_BUILD)/stamps/final
+	$(TOP_BACKEND_OPENROAD) -log $(TOP_BUILD)/reports/final.log flow/top/final.tcl
+
+$(TOP_BUILD)/synth.v: $(TOP_BUILD)/1_synth.v
+	cp $< $@
+
+# Stream out, merging the kit's cells and the tile's layout
+# The fakeram macros ship no layout and stay empty cells. The technology file
+# names the LEFs relative to the DEF's folder, so it is written for that folder.
+$(TOP_BUILD)/final.gds: $(TOP_BUILD)/stamps/gds
+	mkdir -p $(TOP_BUILD)/gds
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py \
+	  --template $(TOP_KIT)/KLayout/asap7.lyt --output $(TOP_BUILD)/gds/cobar_cms.lyt \
+	  --lef-files $(TOP_KIT)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(TOP_KIT)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	    $(TOP_KIT)/lef/fakeram7_64x256.lef $(TOP_KIT)/lef/fakeram_256x64.lef $(TOP_TILE_DIR)/cms_tile.lef \
+	  --reference-dir $(TOP_BUILD)
+	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=cobar_cms -rd in_def=$(TOP_BUILD)/final.def \
+	  -rd in_files="$(foreach vt,R L SL,$(TOP_KIT)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) build/cms_tile/final.gds" \
+	  -rd seal_file= -rd layer_map= -rd out_file=$(TOP_BUILD)/gds/cobar_cms.gds -rd tech_file=$(TOP_BUILD)/gds/cobar_cms.lyt \
+	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(TOP_BUILD)/reports/gds.log
+	@if grep -q "ERROR" $(TOP_BUILD)/reports/gds.log; then echo "top-gds: stream-out reported errors"; exit 1; fi
+	mv $(TOP_BUILD)/gds/cobar_cms.gds $@
+
+# Picture of the routed top from its layout
+$(TOP_BUILD)/reports/final.png: $(TOP_BUILD)/final.gds flow/top/route_picture.py
+	$(PYTHON_EXE) flow/top/route_picture.py $(TOP_BUILD)/final.gds $@
+
+top-cts: $(TOP_BUILD)/5_2_repair.odb
+top-grt: $(TOP_BUILD)/6_grt.odb
+top-route: $(TOP_BUILD)/7_route.odb
+top-final: $(TOP_BUILD)/final.odb $(TOP_BUILD)/synth.v
+top-gds: $(TOP_BUILD)/final.gds
+top-final-picture: $(TOP_BUILD)/reports/final.png
+
+# Full sign-off of the top
+top-signoff: $(TOP_BUILD)/final.odb $(TOP_BUILD)/final.gds $(TOP_BUILD)/synth.v
+	signoff run signoff/cobar_cms.toml --out $(TOP_BUILD)/so_full
 
 top-synth: $(TOP_BUILD)/1_synth.v
 top-floorplan: $(TOP_BUILD)/3_power_grid.odb

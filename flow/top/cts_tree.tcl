@@ -1,0 +1,49 @@
+# Top clock tree, buffers only
+
+source flow/top/settings.tcl
+source flow/common/corners.tcl
+source flow/top/backend.tcl
+set start [clock milliseconds]
+
+# The FF and SS views list a few XOR arcs differently; each corner still times with its own view.
+suppress_message STA 1111
+suppress_message STA 1212
+open_top_corners $build_dir/4_place.odb
+set block [ord::get_db_block]
+set_wire_parasitics
+restrict_to_primary_vt
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
+write_flow_sdc $func_sdc $flow_sdc
+read_sdc $flow_sdc
+
+# Take the SRAM clock pins off clk
+# The tree builder would put the SRAMs on the tiles' macro tree, which
+# balances them to the tiles' insertion delay. They are tapped from the
+# register tree after it is built.
+set sram_pins {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ni [list $l1_master $bank_master]} continue
+  set iterm [$inst findITerm clk]
+  if {[[$iterm getNet] getName] ne "clk"} { error "[$inst getName]/clk is not on clk" }
+  $iterm disconnect
+  lappend sram_pins $inst
+}
+puts "cts: [llength $sram_pins] SRAM clock pins taken off clk"
+
+# Build the trees from RVT buffers
+# The tiles stay on clk. Their Liberty carries the clock tree path of the
+# routed tile, so the builder balances their registers with the top's.
+repair_clock_inverters
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
+  -sink_clustering_enable -repair_clock_nets
+set ::clock_tree_built 1
+set_propagated_clock [all_clocks]
+report_stage_time clock_tree $start
+
+# Legalize the clock buffers
+global_connect
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+write_checkpoint $build_dir/5_1_cts_tree.odb
+report_stage_time cts_legalize $start

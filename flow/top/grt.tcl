@@ -1,0 +1,69 @@
+# Top global route
+
+source flow/top/settings.tcl
+source flow/common/corners.tcl
+source flow/top/backend.tcl
+set start [clock milliseconds]
+
+suppress_message STA 1111
+suppress_message STA 1212
+open_top_corners $build_dir/5_2_repair.odb
+set block [ord::get_db_block]
+set_wire_parasitics
+restrict_to_primary_vt
+read_flow_sdc
+
+# Route on M2 to M7
+# The tiles' abstracts block M1 to M5 and two thirds of M6, so the buses over
+# the tiles use the free M6 tracks and M7. M2 and M3 get a larger adjustment
+# than the rest, to move wire up and keep detailed routing short.
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
+foreach {layer adjustment} $routing_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -congestion_report_file $report_dir/grt_congestion.rpt -congestion_iterations 50 -verbose
+report_stage_time global_route $start
+
+# Stop on any overflow
+if {[file exists $report_dir/grt_congestion.rpt] && [file size $report_dir/grt_congestion.rpt] > 0} {
+  error "global route left congestion markers in $report_dir/grt_congestion.rpt"
+}
+
+# Judge timing on the routes
+estimate_parasitics -global_routing
+report_corner_slack $report_dir/grt_before.rpt "At global route"
+report_stage_paths grt_before
+
+# Repair what the routes cost, on the same flavours as before
+set cells_before [llength [$block getInsts]]
+if {[corner_slack SS max] < 0 || [corner_slack SS min] < 0 || [corner_slack FF min] < 0} {
+  global_route -start_incremental
+  allow_vt {L}
+  repair_timing -setup -setup_margin $setup_margin -repair_tns 0 -max_passes 200
+  if {[corner_slack SS max] < 0} {
+    allow_vt {L SL}
+    repair_timing -setup -setup_margin $setup_margin -repair_tns 0 -max_passes 200
+  }
+  restrict_to_primary_vt
+  repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 40
+  global_connect
+  detailed_placement
+  check_placement -verbose
+  global_route -end_incremental -congestion_report_file $report_dir/grt_incremental_congestion.rpt
+  if {[file exists $report_dir/grt_incremental_congestion.rpt] && [file size $report_dir/grt_incremental_congestion.rpt] > 0} {
+    error "incremental global route left congestion markers"
+  }
+  estimate_parasitics -global_routing
+}
+puts "grt: [expr {[llength [$block getInsts]] - $cells_before}] cells added by repair"
+set slvt [vt_share SL]
+if {$slvt > $slvt_limit} {
+  error [format "SLVT share %.1f%% is above the limit of %.0f%%" [expr {100.0 * $slvt}] [expr {100.0 * $slvt_limit}]]
+}
+
+check_supplies
+report_stage_paths grt
+report_corner_slack $report_dir/grt_summary.rpt "After global route"
+report_cell_counts $report_dir/grt_cells.rpt "Cells after global route"
+write_checkpoint $build_dir/6_grt.odb
+report_stage_time grt $start
