@@ -138,4 +138,14 @@ One row for each run of the flow that decided something, failed ones included. S
      - (none)
      - (none)
      - (not read)
-     - :doc:`top_route`
+     - :doc:`top_cts`
+   * - top-cts-2
+     - cobar_cms
+     - clock tree, repair stopped
+     - -196
+     - (not read)
+     - -103 (SS)
+     - (none)
+     - (none)
+     - (not read)
+     - :doc:`top_cts`

@@ -104,6 +104,26 @@ Sign-off
 
 The gate simulation failed in the top's RTL, not in the tile's netlist: a bank's assertion fired at the first clock
 edge of the runs that start from the third random state and from all ones, before the power-up reset had passed
-through the reset synchronizers. The same runs fail on the synthesized netlist, and the first two random starts pass.
-The bench now holds the design's assertions off until the power-up reset has reached every register. The record
-check needs a run with ``--record``.
+through the reset synchronizers. The same runs failed on the synthesized netlist, and the first two random starts
+passed. The bench now holds the design's assertions off until the power-up reset has reached every register (commit
+``fa66025``), and all nine runs pass from those starts at RTL.
+
+``signoff run signoff/cms_tile.toml --record`` then ran every check on the same layout, into the default folder
+``build/signoff/cms_tile`` that the top's check of the levels reads:
+
+.. code-block:: text
+
+   PASS  gatesim      18 of 18 items passed, 4020 s
+   PASS  power        3 of 3 items passed, 4427 s
+   PASS  ir           2 of 2 items passed, 4515 s
+   N/A   record       18 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS cms_tile: 26 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults, record
+
+Its figures are in ``runs/signoff.csv``: setup slack +27.0 ps, hold slack +5.35 ps, 4.08 mW at the virus activity,
+156,741 um of wire, 17,478 synthesized cells. The drc check ran the deck on 36 of the die's 70 windows, as it draws
+them, and LVS rests on a trace of metal to the cells' pins, since the kit has no LVS deck.
+
+Not done on this tile: the 15 ps hold margin on input ports after extraction, and the M6 kept for the top, which is
+31.9% of the tile's height against a third. The outline of 99.36 um ends half a period into the 8.64 um band pattern
+and the last half period has no band (row ``tile_m6_reserve`` of ``signoff/pending``). Both need a new route of the
+tile.
