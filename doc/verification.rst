@@ -251,8 +251,8 @@ top's draw caught 27 of 30 mutants over all modules, against a bar of 26, and 18
 The tile's draw, in its full sign-off of run tile-route-2, caught 27 of 30 and 15 of 20. The two control survivors at
 the top (merges into write-buffer entries of tiles 2 and 0) corrupted load data that the reference model accepted,
 because of the queue fault described under `Reference model`_. With the model corrected (commit ``63efacb``), a local
-sweep of the same draw, at -O0 and with a longer time-out than sign-off's, caught all 20. Sign-off's own run of the
-corrected bench is the mutants step of CI. Each survivor was answered by a test, not by a change of the design.
+sweep of the same draw, at -O0 and with a longer time-out than sign-off's, caught all 20, and so did sign-off's own
+run in CI at commit ``c567671`` (27 of 30 over all modules). Each survivor was answered by a test, not by a change of the design.
 
 The tile's three remaining survivors cannot be seen at its ports. The refill way register's reset value is always
 overwritten by the refill start that first makes it matter. The beat clock-gate enable of the last refill beat only
