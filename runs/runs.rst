@@ -149,3 +149,13 @@ One row for each run of the flow that decided something, failed ones included. S
      - (none)
      - (not read)
      - :doc:`top_cts`
+   * - top-cts-6
+     - cobar_cms
+     - clock tree without the tiles, repair stopped
+     - -188
+     - (not read)
+     - -83 (SS)
+     - (none)
+     - (none)
+     - (not read)
+     - :doc:`top_cts`

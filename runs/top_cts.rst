@@ -92,9 +92,64 @@ constraints hold those inputs constant and are unchanged. Hold repair was tried 
 endpoints within its 10 ps margin, so the number of hold buffers, which the design review put at 16,500 for late
 macro taps, is still unknown.
 
+Tree without the tiles
+----------------------
+
+In runs top-cts-3 to top-cts-6 the tiles were taken off ``clk`` before the tree as well, so that the builder balances
+only the top's registers and clock gates, and each tile was hung on the trunk through a chain of BUFx12 whose length
+sets its clock pin one tile latency (278.0 ps at SS, 151.8 ps at FF, from the views) ahead of the top's registers.
+The farthest tile could not be made early enough, so three delay buffers went in front of both tree roots.
+
+.. list-table::
+   :header-rows: 1
+
+   * - sinks (mean arrival, placement parasitics)
+     - top-cts-6 SS
+     - top-cts-6 FF
+     - top-cts-2 SS
+     - top-cts-2 FF
+   * - top registers
+     - 740.5 ps
+     - 418.0 ps
+     - 811.8 ps
+     - 449.6 ps
+   * - clock gates on ``clk``
+     - 627.2 ps
+     - 358.0 ps
+     - (not read)
+     - (not read)
+   * - tile registers (pin plus the tile's latency)
+     - 750.0 ps
+     - 424.7 ps
+     - 817.0 ps
+     - 459.0 ps
+   * - L1 macro clock pins
+     - 711.8 ps
+     - 386.6 ps
+     - 766.9 ps
+     - 416.6 ps
+   * - bank macro clock pins
+     - 695.5 ps
+     - 376.0 ps
+     - 767.6 ps
+     - 421.1 ps
+
+Seven tiles landed within 12 ps of their targets at both corners. ``u_tile7`` is fed over about 340 um and came
+85.6 ps late at SS, and bank 7's macros, which hang on its net, are late with it (the first 43 ps after its controller).
+Before repair, hold was -83.1 ps at SS and -62.0 ps at FF on 1,717 endpoints, against -103.4 and -67.6 ps on 3,454.
+
+Repair (run top-repair-6) again found the crossbar's gate enables failing, 672 endpoints with the worst at -187.5 ps,
+and made no progress in ten minutes, so it was stopped. The gates lead their registers by 113 ps at SS on average. That
+lead is the delay of the gated subtree below each gate (about 85 registers behind two buffer levels), which any
+balanced tree keeps, and the enable paths carry about 1,020 ps of arbitration logic. The tree cannot close them.
+
+The flow's own slack summary had read the first path group's worst path rather than the worst of all groups. This is
+corrected in ``flow/top/backend.tcl``. The top's earlier summary figures may be one group's slack, while the tile's
+figures are confirmed by its sign-off.
+
 Next
 ----
 
-The register tree is to be built on the top's own registers and clock gates alone, with the tiles taken off ``clk``
-like the SRAMs and hung early by their latency. That should bring the registers to about 450 to 500 ps at SS and the
-gates closer to them. If the crossbar's gate enables still fail, their logic has to be shortened in the RTL.
+The crossbar's clock-gate enables have to come a cycle earlier in the RTL, or each gate has to drive few enough
+registers to need no buffers below it. ``u_tile7`` needs a shorter route from the clock root, and bank 7's macros a
+tap of their own. Timing repair, global route, detailed route and the top's sign-off follow.

@@ -20,11 +20,22 @@ set chain_buffer BUFx2_ASAP7_75t_R
 set tap_reach 40
 set chain_limit 16
 
+# A bank macro looks this far, in um, when no near net comes within the tolerance, in ps
+set bank_reach 150
+set tap_tolerance 15
+
+# A tap chain has a buffer at least every this many um, and the tree roots get
+# at most this many delay buffers to let the far tiles be clocked early enough
+set chain_span 50
+set root_delay_limit 8
+
 # SRAM clock taps, in ps before the registers that launch the macro's inputs
 set sram_clock_lead 50
 
 # Insertion delay of the hardened tile, mean register arrival behind its clock pin
-set tile_latency_report build/cms_tile/reports/final_latency.rpt
+# These come from the tile's views, timed without a driving cell on the clock
+# port, so that the top's own tap buffer is not counted twice.
+set tile_latency_reports build/cms_tile/reports/views_latency_%s.rpt
 
 # Timing repair, in ps
 # The hold margin covers the loss between placement estimates and extraction.
@@ -90,10 +101,16 @@ proc read_flow_sdc {} {
 }
 
 # Worst slack of one corner in ps
+# The search returns one path per path group, and the first is not always the
+# worst (after the tree it was a rst_n path at +122.7 ps while scan_en failed).
 proc corner_slack {corner side} {
-  set path [lindex [find_timing_paths -path_delay $side -scenes $corner -group_path_count 1] 0]
-  if {$path eq ""} { error "no $side path at $corner" }
-  return [expr {[get_property $path slack]}]
+  set worst ""
+  foreach path [find_timing_paths -path_delay $side -scenes $corner -group_path_count 1] {
+    set slack [get_property $path slack]
+    if {$worst eq "" || $slack < $worst} { set worst $slack }
+  }
+  if {$worst eq ""} { error "no $side path at $corner" }
+  return [expr {$worst}]
 }
 
 # Clock arrival of a rising edge at a pin, in ps, midway between early and late
@@ -129,13 +146,14 @@ proc group_clock_arrival {pattern corner} {
   return [expr {$sum / $count}]
 }
 
-# Insertion delay of the tile at one corner, from the tile's routed run
+# Insertion delay of the tile at one corner, from the tile's views
 proc tile_latency {corner} {
-  set channel [open $::tile_latency_report]
+  set file [format $::tile_latency_reports $corner]
+  set channel [open $file]
   set text [read $channel]
   close $channel
-  if {![regexp -line "^$corner (\[0-9.\]+)\$" $text -> value]} {
-    error "$::tile_latency_report has no line for $corner"
+  if {![regexp -line "^$corner (\[0-9.\]+)( |\$)" $text -> value]} {
+    error "$file has no line for $corner"
   }
   return $value
 }

@@ -18,13 +18,16 @@ set ::clock_tree_built 1
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# Find the SRAMs that the tree stage took off clk
+# Find the tiles and SRAMs that the tree stage took off clk
+set tiles {}
 set sram_pins {}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ni [list $l1_master $bank_master]} continue
+  set master [[$inst getMaster] getName]
+  if {$master ni [list $l1_master $bank_master $tile_master]} continue
   if {[[$inst findITerm clk] getNet] ne "NULL"} { error "[$inst getName]/clk is still connected" }
-  lappend sram_pins $inst
+  if {$master eq $tile_master} { lappend tiles [$inst getName] } else { lappend sram_pins $inst }
 }
+set tiles [lsort $tiles]
 
 # Nets of the ungated clk tree, with the clock buffers that drive them
 proc ungated_tree_nets {} {
@@ -64,88 +67,263 @@ proc net_source_arrival {net corner} {
   error "[$net getName] has no driver"
 }
 
-# Mismatch of a tile against the top's registers at each corner, in ps
-# A positive value means that the tile's registers are clocked early.
-proc tile_offsets {tile} {
-  set offsets {}
-  foreach corner $::repair_corners {
-    set inside [expr {[pin_clock_arrival $tile/clk $corner] + [tile_latency $corner]}]
-    dict set offsets $corner [expr {[dict get $::register_means $corner] - $inside}]
+# Source arrival of a net at each corner, measured once
+proc source_times {net} {
+  if {![dict exists $::sources $net]} {
+    dict set ::sources $net [lmap corner $::repair_corners { net_source_arrival $net $corner }]
   }
-  return $offsets
-}
-proc worst_offset {offsets} {
-  return [tcl::mathfunc::max {*}[lmap value [dict values $offsets] { expr {abs($value)} }]]
+  return [dict get $::sources $net]
 }
 
-# Take a trial buffer out again
-# The buffer is named from the tile pin's driver and checked first, because
-# remove_buffers with an unmatched name strips every buffer, the tree too.
-# Editing the database directly instead leaves the estimated parasitics
-# inconsistent (EST-0104).
-proc undo_tile_buffer {tile} {
-  set net [[[[ord::get_db_block] findInst $tile] findITerm clk] getNet]
-  set buffer ""
+# Chain length that best fits the targets at both corners, and its worst error
+proc chain_fit {times targets taps {minimum 0}} {
+  set best $minimum
+  set best_error 1e9
+  for {set count $minimum} {$count <= max($minimum, $::chain_limit)} {incr count} {
+    set error 0
+    foreach time $times target $targets tap $taps chain $::chain_delays {
+      set error [expr {max($error, abs($time + $tap + $count * $chain - $target))}]
+    }
+    if {$error < $best_error} { set best $count; set best_error $error }
+  }
+  return [list $best $best_error]
+}
+
+# Tree nets within a distance of a pin, or the four nearest where none is that close
+proc nets_near {name reach} {
+  set iterm [[[ord::get_db_block] findInst $name] findITerm clk]
+  lassign [$iterm getAvgXY] ok x y
+  set ranked {}
+  foreach net [dict keys $::sources] {
+    lappend ranked [list [net_distance $net $x $y] $net]
+  }
+  set nets {}
+  foreach entry [lsort -real -index 0 $ranked] {
+    lassign $entry distance net
+    if {$distance <= $reach || [llength $nets] < 4} { lappend nets [list $net $distance] }
+  }
+  return $nets
+}
+
+# Fewest chain buffers for a distance in um
+# Without them a long tap is one slow wire, and a shorter chain then comes out
+# later rather than earlier.
+proc chain_minimum {distance} {
+  return [expr {max(0, int(ceil($distance / $::chain_span)) - 1)}]
+}
+
+# Choose the tree net and the chain length for one macro
+# The prediction per corner is the net's source arrival, the tap buffer's
+# delay and that of each chain buffer. Longer chains and far nets cost a
+# little, so that a near net wins between equals.
+proc choose_tap {nets targets} {
+  set best ""
+  set best_cost 1e9
+  foreach entry $nets {
+    lassign $entry net distance
+    set minimum [chain_minimum $distance]
+    lassign [chain_fit [source_times $net] $targets $::tap_delays $minimum] count error
+    set cost [expr {$error + 0.5 * $count + 0.02 * $distance}]
+    if {$cost < $best_cost} { set best [list $net $count $error $minimum]; set best_cost $cost }
+  }
+  if {$best eq ""} { error "cts: no clock net to tap" }
+  return $best
+}
+
+# Build a tap: a chain of delay buffers from the tree net, then the tap buffer at the pin
+# The chain is spread evenly from the net's nearest pin to the macro, so that
+# no long wire loads the tree net or any one buffer. A macro's clock pin never
+# hangs on a tree net itself, because an SRAM's pin loads 25 fF, as much as a
+# leaf of the tree.
+proc build_tap {name prefix net count chain_cell} {
+  set block [ord::get_db_block]
+  set pin [[$block findInst $name] findITerm clk]
+  lassign [$pin getAvgXY] ok x y
+  set start_x $x
+  set start_y $y
+  set nearest 1e12
   foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} { set buffer [[$iterm getInst] getName] }
+    lassign [$iterm getAvgXY] ok px py
+    if {!$ok} continue
+    set distance [expr {abs($px - $x) + abs($py - $y)}]
+    if {$distance < $nearest} { set nearest $distance; set start_x $px; set start_y $py }
   }
-  if {$buffer eq "" || ![string match ${tile}_clock_delay_* $buffer]} {
-    error "cts: no trial buffer drives $tile/clk"
+  set input $net
+  set cells {}
+  for {set step 0} {$step <= $count} {incr step} {
+    set master [[ord::get_db] findMaster [expr {$step < $count ? $chain_cell : $::macro_tap_buffer}]]
+    set share [expr {double($step) / ($count + 1)}]
+    set cell [odb::dbInst_create $block $master ${prefix}_$step]
+    set cell_x [expr {round($start_x + $share * ($x - $start_x)) - [$master getWidth]}]
+    set cell_y [expr {round($start_y + $share * ($y - $start_y)) - [$master getHeight] / 2}]
+    $cell setLocation $cell_x $cell_y
+    $cell setPlacementStatus PLACED
+    [$cell findITerm A] connect $input
+    if {$step < $count} {
+      set input [odb::dbNet_create $block ${prefix}_$step]
+      $input setSigType CLOCK
+      [$cell findITerm Y] connect $input
+    }
+    lappend cells $cell
   }
-  remove_buffers [list $buffer]
-  return [expr {[[ord::get_db_block] findInst $buffer] eq "NULL"}]
+  set output [odb::dbNet_create $block $prefix]
+  $output setSigType CLOCK
+  [[lindex $cells end] findITerm Y] connect $output
+  $pin connect $output
+  return $cells
 }
 
-# Delay the tiles that the builder clocked early
-# The builder balances a tile by the clock tree path of its Liberty, which is
-# the slowest edge (355 ps at SS) rather than the mean register arrival of the
-# routed tile (312.6 ps). Buffers go in front of every tile's clock pin in
-# rounds, and a round's buffer stays only where it brings the tile nearer the
-# top's registers at both corners.
+# Take a tap out again
+proc remove_tap {name cells} {
+  set block [ord::get_db_block]
+  [[$block findInst $name] findITerm clk] disconnect
+  foreach cell $cells {
+    set output [[$cell findITerm Y] getNet]
+    odb::dbInst_destroy $cell
+    odb::dbNet_destroy $output
+  }
+}
+
+# Correct each chain's length by the delays seen, in two rounds
+# The tap's own delay is taken from the measurement on the same net, so
+# that a correction does not carry a guess from one distance to another.
+# Every pin is measured before any tap is rebuilt, because a rebuilt tap
+# drops the estimated parasitics of the tree net it hangs on, and every pin
+# below that net then reads early until the next estimate.
+proc correct_taps {names} {
+  for {set round 0} {$round < 2} {incr round} {
+    set measured {}
+    foreach name $names {
+      dict set measured $name [lmap corner $::repair_corners { pin_clock_arrival $name/clk $corner }]
+    }
+    set moved 0
+    foreach name $names {
+      lassign [dict get $::taps $name] prefix net count cells minimum chain_cell
+      set pins [dict get $measured $name]
+      set targets [dict get $::targets $name]
+      set errors [lmap pin $pins target $targets { expr {$pin - $target} }]
+      if {max(abs([lindex $errors 0]), abs([lindex $errors 1])) <= 10} continue
+      set fixed [lmap pin $pins time [source_times $net] chain $::chain_delays { expr {$pin - $time - $count * $chain} }]
+      lassign [chain_fit [source_times $net] $targets $fixed $minimum] best error
+      if {$best == $count} continue
+      remove_tap $name $cells
+      puts "cts: $name off by [format {%.1f %.1f} {*}$errors] ps, chain from [$net getName] $count -> $best"
+      dict set ::taps $name [list $prefix $net $best [build_tap $name $prefix $net $best $chain_cell] $minimum $chain_cell]
+      incr moved
+    }
+    if {!$moved} break
+    global_connect
+    estimate_parasitics -placement
+  }
+}
+
+# Starting delays, wire included, from the first taps of this floorplan
+# About 37 ps a chain buffer and 75 ps for the tap at SS.
+set tap_delays {75 55}
+set chain_delays {37 20}
+set targets {}
+set taps {}
+
+# Trunk from the clock port to the tree roots
+# The wire buffers that the builder put between the port and its roots have one
+# load each. The last trunk net drives the roots of the register and gate trees.
+set trunk {}
+set net [$block findNet clk]
+while 1 {
+  lappend trunk $net
+  set loads [lmap iterm [$net getITerms] { if {[$iterm isInputSignal]} { set iterm } else continue }]
+  if {[llength $loads] != 1} break
+  set output [[[lindex $loads 0] getInst] findITerm Y]
+  if {$output eq "NULL" || [$output getNet] eq "NULL"} break
+  set net [$output getNet]
+}
+set root_pins [lmap iterm $loads { format %s/%s [[$iterm getInst] getName] [[$iterm getMTerm] getName] }]
+puts "cts: trunk [lmap net $trunk { $net getName }], roots $root_pins"
+
+# Lateness of the latest tile against its target at SS, in ps
+proc tile_lateness {} {
+  set late -1e9
+  foreach tile $::tiles {
+    set late [expr {max($late, [pin_clock_arrival $tile/clk SS] - [lindex [dict get $::targets $tile] 0])}]
+  }
+  return $late
+}
+
+# Hang each tile on the trunk
+# A tile's registers sit one tile latency behind its clock pin, so the pin
+# must be clocked about that much before the top's registers. Only the trunk
+# is that early, and a chain spans the way to each tile. The chain uses BUFx12
+# because every stage of it costs delay: about 75 ps per 42 um with BUFx2 and
+# 57 ps per 48 um with BUFx12 at SS on the way to the far tiles.
+set tile_chain_buffer $clock_root_buffer
 set register_means {}
 foreach corner $repair_corners {
   dict set register_means $corner [mean_clock_arrival clk $corner]
 }
-set tiles {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq $tile_master} { lappend tiles [$inst getName] }
-}
-set tiles [lsort $tiles]
-set offsets {}
+puts "cts: top register mean [dict get $register_means SS] ps SS, [dict get $register_means FF] ps FF"
+set sources {}
+foreach net $trunk { source_times $net }
 foreach tile $tiles {
-  dict set offsets $tile [tile_offsets $tile]
-  puts [format "cts: %s early by %s" $tile [dict map {corner value} [dict get $offsets $tile] { format %.1f $value }]]
+  set target [lmap corner $repair_corners { expr {[dict get $register_means $corner] - [tile_latency $corner]} }]
+  dict set targets $tile $target
+  set iterm [[$block findInst $tile] findITerm clk]
+  lassign [$iterm getAvgXY] ok x y
+  set nets [lmap net $trunk { list $net [net_distance $net $x $y] }]
+  lassign [choose_tap $nets $target] net count error minimum
+  puts [format "cts: %s target %.1f / %.1f ps from %s through %d buffers, predicted off by %.1f ps" \
+    $tile {*}$target [$net getName] $count $error]
+  regexp {([0-9]+)$} $tile -> index
+  set cells [build_tap $tile tile_clock_$index $net $count $tile_chain_buffer]
+  dict set taps $tile [list tile_clock_$index $net $count $cells $minimum $tile_chain_buffer]
 }
-set tile_buffers 0
-set open_tiles $tiles
-for {set round 0} {$round < 3 && [llength $open_tiles]} {incr round} {
-  foreach tile $open_tiles {
-    set iterm [[$block findInst $tile] findITerm clk]
-    lassign [$iterm getAvgXY] ok x y
-    insert_buffer -buffer_cell $macro_tap_buffer -load_pins [list $tile/clk] \
-      -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
-      -buffer_name ${tile}_clock_delay_$round -net_name ${tile}_clock_$round
+global_connect
+estimate_parasitics -placement
+correct_taps $tiles
+
+# Delay the tree roots where the far tiles cannot be clocked early enough
+# The tiles far from the trunk arrive late even through the shortest chain,
+# so buffers go in front of both tree roots and the tiles are corrected again.
+# One buffer is measured first and the count is the latest tile's lateness
+# over that delay. The later buffers add less than the first, so the latest
+# tile can stay late.
+set root_buffers 0
+set late [tile_lateness]
+puts [format "cts: latest tile %.1f ps late at SS" $late]
+if {$late > 10} {
+  set before [lmap corner $repair_corners { pin_clock_arrival [lindex $root_pins 0] $corner }]
+  lassign [split [lindex $root_pins 0] /] root_inst
+  set location [lmap value [lrange [[[$block findInst $root_inst] findITerm A] getAvgXY] 1 2] { expr {$value / 1000.0} }]
+  insert_buffer -buffer_cell $macro_tap_buffer -load_pins $root_pins -location $location \
+    -buffer_name root_delay_0 -net_name root_delay_0
+  estimate_parasitics -placement
+  set step [expr {[pin_clock_arrival [lindex $root_pins 0] SS] - [lindex $before 0]}]
+  set wanted [expr {min($root_delay_limit, max(1, round($late / $step)))}]
+  puts [format "cts: one root buffer adds %.1f ps at SS, %d wanted" $step $wanted]
+  for {set root_buffers 1} {$root_buffers < $wanted} {incr root_buffers} {
+    insert_buffer -buffer_cell $macro_tap_buffer -load_pins $root_pins -location $location \
+      -buffer_name root_delay_$root_buffers -net_name root_delay_$root_buffers
   }
   estimate_parasitics -placement
-  set kept {}
-  foreach tile $open_tiles {
-    set trial [tile_offsets $tile]
-    if {[worst_offset $trial] >= [worst_offset [dict get $offsets $tile]] && [undo_tile_buffer $tile]} {
-      continue
-    }
-    dict set offsets $tile $trial
-    lappend kept $tile
-    incr tile_buffers
+  set after [lmap corner $repair_corners { pin_clock_arrival [lindex $root_pins 0] $corner }]
+  foreach corner $repair_corners shift [lmap old $before new $after { expr {$new - $old} }] {
+    dict set register_means $corner [expr {[dict get $register_means $corner] + $shift}]
   }
-  set open_tiles $kept
+  foreach tile $tiles {
+    dict set targets $tile [lmap corner $repair_corners { expr {[dict get $register_means $corner] - [tile_latency $corner]} }]
+  }
+  puts [format "cts: %d root buffers, top register mean now %.1f / %.1f ps" $root_buffers \
+    [dict get $register_means SS] [dict get $register_means FF]]
+  correct_taps $tiles
 }
-estimate_parasitics -placement
 foreach tile $tiles {
-  puts [format "cts: %s now early by %s" $tile [dict map {corner value} [tile_offsets $tile] { format %.1f $value }]]
+  set offsets [lmap corner $repair_corners target [dict get $targets $tile] {
+    format %.1f [expr {$target - [pin_clock_arrival $tile/clk $corner]}]
+  }]
+  puts "cts: $tile registers early by $offsets ps (SS FF)"
 }
+report_stage_time tile_taps $start
 
-# Mean clock arrival and count of the clock pins of flops, tiles or macros
-# whose instance names match, in ps
+# Mean clock arrival and count of the clock pins of flops whose instance names match, in ps
 set sink_pins {}
 foreach pin [sta::all_registers -clock_pins] {
   set inst [sta::get_full_name [$pin instance]]
@@ -167,13 +345,10 @@ proc class_means {patterns corner} {
   return [list [expr {$sum / $count}] $count]
 }
 
-# Tap each SRAM from the ungated tree
-# Each SRAM is clocked from the tree net, through a chain of delay buffers,
-# whose arrival at both corners lies nearest to the launching registers' mean
-# arrival less the lead. The L1 macro's inputs come from its tile, a bank
-# macro's from its controller.
-# Targets from the launching registers
-set targets {}
+# Tap each SRAM
+# An L1 macro's inputs come from its tile, so it hangs on its tile's clock
+# net. A bank macro's come from its controller, and it hangs on a tree net
+# nearby, or on one further away where no near net is early enough (bank 7).
 foreach inst $sram_pins {
   set name [$inst getName]
   if {[regexp {^u_l1_ram([0-7])\.} $name -> index]} {
@@ -185,173 +360,36 @@ foreach inst $sram_pins {
   }
   dict set targets $name [lmap time $launch { expr {$time - $sram_clock_lead} }]
 }
-
-# Choose the tree net and the length of the delay chain for one SRAM
-# An L1 macro hangs on its own tile's clock net, which is the only early net
-# near it. A bank macro hangs on the tree net nearby (within the reach, or
-# the four nearest where none is that close) whose prediction is best:
-# the net's source arrival, the tap buffer's delay and that of each chain
-# buffer, all per corner.
-proc choose_tap {name targets} {
-  set iterm [[[ord::get_db_block] findInst $name] findITerm clk]
-  lassign [$iterm getAvgXY] ok x y
-  if {[regexp {^u_l1_ram([0-7])\.} $name -> index]} {
-    set nets [list [[[[ord::get_db_block] findInst u_tile$index] findITerm clk] getNet]]
-  } else {
-    set ranked {}
-    foreach net [dict keys $::sources] {
-      lappend ranked [list [net_distance $net $x $y] $net]
-    }
-    set ranked [lsort -real -index 0 $ranked]
-    set nets {}
-    foreach entry $ranked {
-      lassign $entry distance net
-      if {$distance <= $::tap_reach || [llength $nets] < 4} { lappend nets $net }
-    }
-  }
-  set best ""
-  set best_cost 1e9
-  foreach net $nets {
-    set count [chain_length [source_times $net] $targets]
-    set cost 0
-    foreach time [source_times $net] target $targets tap $::tap_delays chain $::chain_delays {
-      set cost [expr {max($cost, abs($time + $tap + $count * $chain - $target))}]
-    }
-    set cost [expr {$cost + 0.5 * $count}]
-    if {$cost < $best_cost} { set best [list $net $count]; set best_cost $cost }
-  }
-  if {$best eq ""} { error "cts: no clock net within $::tap_reach um of $name" }
-  return $best
-}
-
-# Source arrival of a net at each corner, measured once
-proc source_times {net} {
-  if {![dict exists $::sources $net]} {
-    dict set ::sources $net [lmap corner $::repair_corners { net_source_arrival $net $corner }]
-  }
-  return [dict get $::sources $net]
-}
-
-# Chain length that best fits the targets at both corners
-proc chain_length {times targets} {
-  set best 0
-  set best_error 1e9
-  for {set count 0} {$count <= $::chain_limit} {incr count} {
-    set error 0
-    foreach time $times target $targets tap $::tap_delays chain $::chain_delays {
-      set error [expr {max($error, abs($time + $tap + $count * $chain - $target))}]
-    }
-    if {$error < $best_error} { set best $count; set best_error $error }
-  }
-  return $best
-}
-
-# Build a tap: a chain of delay buffers from the tree net, then the tap buffer at the pin
-# The chain is spread evenly from the net's nearest pin to the macro, so that
-# no long wire loads the tree net or any one buffer. The macro's clock pin
-# loads 25 fF, as much as a leaf of the tree, so it never hangs on a tree net.
-proc build_tap {name index net count} {
-  set block [ord::get_db_block]
-  set pin [[$block findInst $name] findITerm clk]
-  lassign [$pin getAvgXY] ok x y
-  set start_x $x
-  set start_y $y
-  set nearest 1e12
-  foreach iterm [$net getITerms] {
-    lassign [$iterm getAvgXY] ok px py
-    if {!$ok} continue
-    set distance [expr {abs($px - $x) + abs($py - $y)}]
-    if {$distance < $nearest} { set nearest $distance; set start_x $px; set start_y $py }
-  }
-  set input $net
-  set cells {}
-  for {set step 0} {$step <= $count} {incr step} {
-    set master [[ord::get_db] findMaster [expr {$step < $count ? $::chain_buffer : $::macro_tap_buffer}]]
-    set share [expr {double($step) / ($count + 1)}]
-    set cell [odb::dbInst_create $block $master sram_clock_${index}_$step]
-    set cell_x [expr {round($start_x + $share * ($x - $start_x)) - [$master getWidth]}]
-    set cell_y [expr {round($start_y + $share * ($y - $start_y)) - [$master getHeight] / 2}]
-    $cell setLocation $cell_x $cell_y
-    $cell setPlacementStatus PLACED
-    [$cell findITerm A] connect $input
-    if {$step < $count} {
-      set input [odb::dbNet_create $block sram_clock_${index}_$step]
-      $input setSigType CLOCK
-      [$cell findITerm Y] connect $input
-    }
-    lappend cells $cell
-  }
-  set output [odb::dbNet_create $block sram_clock_$index]
-  $output setSigType CLOCK
-  [[lindex $cells end] findITerm Y] connect $output
-  $pin connect $output
-  return $cells
-}
-
-# Take a tap out again
-proc remove_tap {name cells} {
-  set block [ord::get_db_block]
-  [[$block findInst $name] findITerm clk] disconnect
-  foreach cell $cells {
-    set output [[$cell findITerm Y] getNet]
-    odb::dbInst_destroy $cell
-    odb::dbNet_destroy $output
-  }
-}
-
-# Tap every SRAM, then correct each chain's length by the delays seen
-# The starting delays are those measured on the first taps of this floorplan,
-# wire included: about 37 ps a chain buffer and 75 ps for the tap at SS.
 set sources {}
 foreach net [ungated_tree_nets] { source_times $net }
-set tap_delays {75 55}
-set chain_delays {37 20}
-set taps {}
 set index 0
 foreach inst $sram_pins {
   set name [$inst getName]
-  lassign [choose_tap $name [dict get $targets $name]] net count
-  dict set taps $name [list $index $net $count [build_tap $name $index $net $count]]
+  set target [dict get $targets $name]
+  if {[regexp {^u_l1_ram([0-7])\.} $name -> tile_index]} {
+    set net [[[$block findInst u_tile$tile_index] findITerm clk] getNet]
+    lassign [choose_tap [list [list $net 0]] $target] net count error minimum
+  } else {
+    lassign [choose_tap [nets_near $name $tap_reach] $target] net count error minimum
+    if {$error > $tap_tolerance} {
+      lassign [choose_tap [nets_near $name $bank_reach] $target] net count error minimum
+    }
+  }
+  set cells [build_tap $name sram_clock_$index $net $count $chain_buffer]
+  dict set taps $name [list sram_clock_$index $net $count $cells $minimum $chain_buffer]
   incr index
 }
 global_connect
 estimate_parasitics -placement
-for {set round 0} {$round < 2} {incr round} {
-  set moved 0
-  foreach inst $sram_pins {
-    set name [$inst getName]
-    lassign [dict get $taps $name] index net count cells
-    set pins [lmap corner $repair_corners { pin_clock_arrival $name/clk $corner }]
-    set errors [lmap pin $pins target [dict get $targets $name] { expr {$pin - $target} }]
-    if {max(abs([lindex $errors 0]), abs([lindex $errors 1])) <= 10} continue
-    set fixed [lmap pin $pins time [source_times $net] chain $chain_delays { expr {$pin - $time - $count * $chain} }]
-    set best $count
-    set best_error 1e9
-    for {set trial 0} {$trial <= $chain_limit} {incr trial} {
-      set error 0
-      foreach time [source_times $net] target [dict get $targets $name] tap $fixed chain $chain_delays {
-        set error [expr {max($error, abs($time + $tap + $trial * $chain - $target))}]
-      }
-      if {$error < $best_error} { set best $trial; set best_error $error }
-    }
-    if {$best == $count} continue
-    remove_tap $name $cells
-    puts "cts: $name off by [format {%.1f %.1f} {*}$errors] ps, chain from [$net getName] $count -> $best"
-    dict set taps $name [list $index $net $best [build_tap $name $index $net $best]]
-    incr moved
-  }
-  if {!$moved} break
-  global_connect
-  estimate_parasitics -placement
-}
+correct_taps [lmap inst $sram_pins { $inst getName }]
 
 set tap_report [open $report_dir/cts_taps.rpt w]
 puts $tap_report [format "%-36s %-40s %6s %8s %8s %8s %8s" macro tree_net chain SS_target SS_pin FF_target FF_pin]
 set tap_cells 0
-foreach inst $sram_pins {
-  set name [$inst getName]
-  lassign [dict get $taps $name] index net count cells
-  incr tap_cells [llength $cells]
+set tile_buffers 0
+foreach name [concat $tiles [lmap inst $sram_pins { $inst getName }]] {
+  lassign [dict get $taps $name] prefix net count cells minimum chain_cell
+  if {[string match u_tile* $name]} { incr tile_buffers [llength $cells] } else { incr tap_cells [llength $cells] }
   set pins [lmap corner $repair_corners { pin_clock_arrival $name/clk $corner }]
   lassign [dict get $targets $name] target_ss target_ff
   puts $tap_report [format "%-36s %-40s %6d %8.1f %8.1f %8.1f %8.1f" $name [$net getName] $count \
@@ -370,6 +408,13 @@ estimate_parasitics -placement
 # Record the arrival at each sink class
 set channel [open $report_dir/cts_latency.rpt w]
 puts $channel [format "%-28s %6s %10s %10s" class sinks SS_ps FF_ps]
+# Clock gates on the clk tree; the pclk gates have their own clock
+set tree_nets [ungated_tree_nets]
+set clock_gates {}
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  if {[[$inst findITerm CLK] getNet] in $tree_nets} { lappend clock_gates [$inst getName] }
+}
 set rows {}
 foreach corner $repair_corners {
   dict set rows top_registers $corner [list [mean_clock_arrival clk $corner] [llength $sink_pins]]
@@ -385,6 +430,8 @@ foreach corner $repair_corners {
     dict set rows $class $corner [list [expr {[tcl::mathop::+ {*}$times] / [llength $times]}] [llength $times]]
   }
   dict set rows bank_registers $corner [class_means {u_bank*} $corner]
+  set gate_times [lmap gate $clock_gates { pin_clock_arrival $gate/CLK $corner }]
+  dict set rows clock_gates $corner [list [expr {[tcl::mathop::+ {*}$gate_times] / [llength $gate_times]}] [llength $gate_times]]
 }
 dict for {class corners} $rows {
   puts $channel [format "%-28s %6d %10.1f %10.1f" $class [lindex [dict get $corners SS] 1] \
@@ -396,8 +443,13 @@ foreach inst [$block getInsts] {
   set output [sta::find_pin [$inst getName]/Y]
   if {$output ne "NULL" && [sta::is_clock $output]} { incr buffers }
 }
+foreach corner $repair_corners {
+  puts $channel [format "gate_lead_%s_ps %.1f" $corner \
+    [expr {[lindex [dict get $rows top_registers $corner] 0] - [lindex [dict get $rows clock_gates $corner] 0]}]]
+}
 puts $channel "clock_buffers $buffers"
 puts $channel "tile_delay_buffers $tile_buffers"
+puts $channel "root_delay_buffers $root_buffers"
 puts $channel "sram_tap_buffers $tap_cells"
 close $channel
 report_clock_skew -setup > $report_dir/cts_skew.rpt

@@ -16,23 +16,22 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_rou
 write_flow_sdc $func_sdc $flow_sdc
 read_sdc $flow_sdc
 
-# Take the SRAM clock pins off clk
-# The tree builder would put the SRAMs on the tiles' macro tree, which
-# balances them to the tiles' insertion delay. They are tapped from the
-# register tree after it is built.
-set sram_pins {}
+# Take the SRAM and tile clock pins off clk
+# The tree builder would put the macros on a macro tree and balance the
+# registers to the tiles' Liberty clock path, which puts the whole register
+# tree and its clock gates late. The tree is built on the top's registers and
+# clock gates only, and the tiles and SRAMs are tapped from it afterwards.
+set macro_pins {}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ni [list $l1_master $bank_master]} continue
+  if {[[$inst getMaster] getName] ni [list $l1_master $bank_master $tile_master]} continue
   set iterm [$inst findITerm clk]
   if {[[$iterm getNet] getName] ne "clk"} { error "[$inst getName]/clk is not on clk" }
   $iterm disconnect
-  lappend sram_pins $inst
+  lappend macro_pins $inst
 }
-puts "cts: [llength $sram_pins] SRAM clock pins taken off clk"
+puts "cts: [llength $macro_pins] macro clock pins taken off clk"
 
-# Build the trees from RVT buffers
-# The tiles stay on clk. Their Liberty carries the clock tree path of the
-# routed tile, so the builder balances their registers with the top's.
+# Build the register tree from RVT buffers
 repair_clock_inverters
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
   -sink_clustering_enable -repair_clock_nets

@@ -44,8 +44,9 @@ $(TOP_BUILD)/stamps/place: flow/top/place.tcl flow/common/scan.tcl flow/common/c
 # prerequisites, so that the back end never reruns placement or the tile flow
 # on its own. Run make top-place first.
 TOP_BACKEND := flow/top/backend.tcl flow/common/corners.tcl $(TOP_COMMON) constraints/cobar_cms.func.sdc
-TOP_BACKEND_THREADS := 6
-TOP_TILE_TIMING := $(TOP_TILE_VIEWS) $(TOP_TILE_DIR)/cms_tile_FF.lib build/cms_tile/reports/final_latency.rpt
+TOP_BACKEND_THREADS := 8
+TOP_TILE_TIMING := $(TOP_TILE_VIEWS) $(TOP_TILE_DIR)/cms_tile_FF.lib \
+  build/cms_tile/reports/views_latency_SS.rpt build/cms_tile/reports/views_latency_FF.rpt
 TOP_BACKEND_OPENROAD = TOP_BUILD=$(TOP_BUILD) TOP_TILE_DIR=$(TOP_TILE_DIR) FLOW_THREADS=$(TOP_BACKEND_THREADS) \
   openroad -no_init -no_splash -exit
 TOP_KIT := $(FLOW_HOME)/platforms/asap7
@@ -94,7 +95,7 @@ $(TOP_BUILD)/reports/cobar_cms_place.png: $(TOP_BUILD)/4_place.odb flow/top/pict
 	$(TOP_OPENROAD) flow/top/picture.tcl
 	$(PYTHON_EXE) flow/top/picture.py --boxes $(TOP_BUILD)/4_place.boxes --out $@
 
-# Clock tree, then the tiles' balance and the SRAM taps, then setup and hold
+# Register tree, then the tile and SRAM taps, then setup and hold
 # repair with SS and FF loaded
 $(TOP_BUILD)/5_1_cts_tree.odb: $(TOP_BUILD)/stamps/cts_tree
 	$(TOP_BACKEND_OPENROAD) -log $(TOP_BUILD)/reports/cts_tree.log flow/top/cts_tree.tcl
