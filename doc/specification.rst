@@ -158,6 +158,12 @@ Flow control is by credits. A master sends only while it holds a credit, and the
 takes an entry out of that master's buffer. Full throughput needs as many entries as the credit loop has cycles, from an
 entry leaving the buffer to the next request reaching the freed place.
 
+Each input buffer keeps the valid bit and the bank number of its head entry in registers of their own, loaded from the
+next head entry or from the request being written into it. The arbiters therefore start from register outputs rather than
+from the buffer's read multiplexer. A bank's request register loads when the bank has any request, since its arbiter grants
+exactly one requester of any non-empty set, so the arbiter is not on the path to that register's clock gate, whose clock
+arrives ahead of the registers it gates. Bench assertions check both properties in every simulation.
+
 Barrier
 -------
 

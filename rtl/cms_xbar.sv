@@ -118,9 +118,15 @@ module cms_xbar
     // tile can spend it again at edge 6. Six credits keep one request a cycle
     // going, which needs the tile to count a credit in its input register in
     // the same cycle's send decision.
+    //
+    // The buffer also keeps the head's bank number, the address's low bits
+    // above the write data and byte enables, in a register of its own, so
+    // that arbitration starts from a register.
     cms_xbar_fifo #(
-      .DEPTH (XBAR_DEPTH),
-      .WIDTH (REQUEST_BITS)
+      .DEPTH    (XBAR_DEPTH),
+      .WIDTH    (REQUEST_BITS),
+      .TAG_LSB  (64 + 8),
+      .TAG_BITS (BANK_BITS)
     ) u_fifo (
       .clk        (clk),
       .rst_n      (rst_n),
@@ -130,11 +136,11 @@ module cms_xbar
       .pop        (pop[m]),
       .head_valid (head_valid[m]),
       .head_data  (head_data[m]),
+      .head_tag   (head_bank[m]),
       .empty      (buffer_empty[m])
     );
 
     assign {head_write[m], head_addr[m], head_wdata[m], head_be[m]} = head_data[m];
-    assign head_bank[m] = head_addr[m][BANK_BITS-1:0];
     assign head_partial[m] = head_write[m] & ~&head_be[m];
 
     // Pop the buffer on a grant from any bank and return its credit
@@ -232,7 +238,11 @@ module cms_xbar
       .grant   (bank_grant[b])
     );
 
-    assign bank_granted[b] = |bank_grant[b];
+    // The arbiter grants exactly one requester whenever any requests, so the
+    // bank is granted when it has a request. Taking this from the requests
+    // rather than the grants keeps the arbiter off the path to the request
+    // register's clock gate, whose clock arrives ahead of the registers.
+    assign bank_granted[b] = |bank_request[b];
 
     // Select the granted head
     always_comb begin

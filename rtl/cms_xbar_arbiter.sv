@@ -47,4 +47,14 @@ module cms_xbar_arbiter #(
     end
   end
 
+  // One grant for any non-empty request set, and only to a requester; the
+  // crossbar's bank-granted signal relies on this
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert ((grant & (grant - 1'b1)) == '0);
+      assert ((|grant) == (|request));
+      assert ((grant & ~request) == '0);
+    end
+  end
+
 endmodule

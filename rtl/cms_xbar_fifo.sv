@@ -1,7 +1,9 @@
 // Crossbar input buffer of one master
 module cms_xbar_fifo #(
   parameter int DEPTH = 6,
-  parameter int WIDTH = 85
+  parameter int WIDTH = 85,
+  parameter int TAG_LSB = 0,
+  parameter int TAG_BITS = 1
 ) (
   input  logic             clk,
   input  logic             rst_n,
@@ -13,6 +15,7 @@ module cms_xbar_fifo #(
 
   output logic             head_valid,
   output logic [WIDTH-1:0] head_data,
+  output logic [TAG_BITS-1:0] head_tag,
   output logic             empty
 );
 
@@ -20,8 +23,15 @@ module cms_xbar_fifo #(
   logic [DEPTH-1:0]            write_pointer_q;
   logic [DEPTH-1:0]            read_pointer_q;
   logic [DEPTH-1:0][WIDTH-1:0] entry_q;
+  logic [DEPTH-1:0]            valid_next;
+  logic [DEPTH-1:0]            read_pointer_next;
+  logic [TAG_BITS-1:0]         tag_next;
+  logic                        head_valid_q;
+  logic [TAG_BITS-1:0]         head_tag_q;
 
   // Rotate one-hot pointers
+  assign read_pointer_next = pop ? {read_pointer_q[DEPTH-2:0], read_pointer_q[DEPTH-1]} : read_pointer_q;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_pointer_q <= DEPTH'(1);
@@ -30,18 +40,40 @@ module cms_xbar_fifo #(
       if (push) begin
         write_pointer_q <= {write_pointer_q[DEPTH-2:0], write_pointer_q[DEPTH-1]};
       end
-      if (pop) begin
-        read_pointer_q <= {read_pointer_q[DEPTH-2:0], read_pointer_q[DEPTH-1]};
-      end
+      read_pointer_q <= read_pointer_next;
     end
   end
 
   // Track occupied entries
+  assign valid_next = (valid_q & ~({DEPTH{pop}} & read_pointer_q)) | ({DEPTH{push}} & write_pointer_q);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       valid_q <= '0;
     end else begin
-      valid_q <= (valid_q & ~({DEPTH{pop}} & read_pointer_q)) | ({DEPTH{push}} & write_pointer_q);
+      valid_q <= valid_next;
+    end
+  end
+
+  // Keep the head's valid bit and tag field in registers of their own, taken
+  // from the next head entry or from the request written into it, so that the
+  // arbiters start from register outputs instead of the head multiplexer
+  always_comb begin
+    tag_next = '0;
+    for (int i = 0; i < DEPTH; i++) begin
+      if (read_pointer_next[i]) begin
+        tag_next = (push && write_pointer_q[i]) ? push_data[TAG_LSB +: TAG_BITS] : entry_q[i][TAG_LSB +: TAG_BITS];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      head_valid_q <= 1'b0;
+      head_tag_q <= '0;
+    end else begin
+      head_valid_q <= |(valid_next & read_pointer_next);
+      head_tag_q <= tag_next;
     end
   end
 
@@ -76,7 +108,8 @@ module cms_xbar_fifo #(
     end
   end
 
-  assign head_valid = |(valid_q & read_pointer_q);
+  assign head_valid = head_valid_q;
+  assign head_tag = head_tag_q;
   assign empty = ~|valid_q;
 
   // Credits keep the buffer from overflowing
@@ -84,6 +117,8 @@ module cms_xbar_fifo #(
     if (rst_n) begin
       assert (!(push && |(valid_q & write_pointer_q)));
       assert (!(pop && !head_valid));
+      assert (head_valid_q == |(valid_q & read_pointer_q));
+      assert (!head_valid_q || head_tag_q == head_data[TAG_LSB +: TAG_BITS]);
     end
   end
 

@@ -43,6 +43,14 @@ set setup_margin 10
 set hold_margin 10
 set slvt_limit 0.32
 
+# Slew and capacitance margins of the repair on global-route parasitics, in
+# percent, which cover the step to extracted wires as on the tile
+set slew_margin 20
+set cap_margin 20
+
+# Rounds of repair on the global routes
+set grt_repair_rounds 3
+
 # Global routing
 # M8 and M9 carry only power.
 set routing_adjustments {M2 0.5 M3 0.4 M4 0.25 M5 0.25 M6 0.25 M7 0.25}

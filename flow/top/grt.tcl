@@ -34,10 +34,25 @@ estimate_parasitics -global_routing
 report_corner_slack $report_dir/grt_before.rpt "At global route"
 report_stage_paths grt_before
 
-# Repair what the routes cost, on the same flavours as before
-set cells_before [llength [$block getInsts]]
-if {[corner_slack SS max] < 0 || [corner_slack SS min] < 0 || [corner_slack FF min] < 0} {
+# Repair on the routes, in rounds
+# Each round legalizes only new and resized cells, so that the other nets keep
+# their routes (on the tile, legalizing every cell after a repair cost 13 ps of
+# setup at SS and 8 ps of hold at FF once the moved cells were rerouted). Slew,
+# capacitance and fanout are repaired in the first round, with margins for the
+# step to extracted wires.
+report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 1 > $report_dir/grt_electrical_before.rpt
+set cells_start [llength [$block getInsts]]
+set round 0
+while {[corner_slack SS max] < 0 || [corner_slack SS min] < $hold_margin || [corner_slack FF min] < $hold_margin || $round == 0} {
+  incr round
+  set cells_before {}
+  foreach inst [$block getInsts] {
+    dict set cells_before [$inst getName] [[$inst getMaster] getName]
+  }
   global_route -start_incremental
+  if {$round == 1} {
+    repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+  }
   allow_vt {L}
   repair_timing -setup -setup_margin $setup_margin -repair_tns 0 -max_passes 200
   if {[corner_slack SS max] < 0} {
@@ -46,16 +61,32 @@ if {[corner_slack SS max] < 0 || [corner_slack SS min] < 0 || [corner_slack FF m
   }
   restrict_to_primary_vt
   repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 40
+
+  # Legalize new and resized cells only
   global_connect
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $cells_before $name]} continue
+    if {[dict get $cells_before $name] ne [[$inst getMaster] getName]} continue
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
   detailed_placement
+  foreach inst $locked { $inst setPlacementStatus PLACED }
   check_placement -verbose
+
   global_route -end_incremental -congestion_report_file $report_dir/grt_incremental_congestion.rpt
   if {[file exists $report_dir/grt_incremental_congestion.rpt] && [file size $report_dir/grt_incremental_congestion.rpt] > 0} {
     error "incremental global route left congestion markers"
   }
   estimate_parasitics -global_routing
+  report_corner_slack $report_dir/grt_round_$round.rpt "After repair round $round"
+  if {$round == $grt_repair_rounds} break
 }
-puts "grt: [expr {[llength [$block getInsts]] - $cells_before}] cells added by repair"
+puts "grt: [expr {[llength [$block getInsts]] - $cells_start}] cells added by repair in $round rounds"
 set slvt [vt_share SL]
 if {$slvt > $slvt_limit} {
   error [format "SLVT share %.1f%% is above the limit of %.0f%%" [expr {100.0 * $slvt}] [expr {100.0 * $slvt_limit}]]
