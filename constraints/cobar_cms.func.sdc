@@ -65,12 +65,16 @@ set_output_delay {*}$apb_outside -min 0 $apb_outputs
 
 # Scan ports
 # This mode holds scan_en low, so scan_in reaches no capturing flop. The chain ends still drive
-# scan_out, and are held to the core ports' budget. The pclk chain's end is bounded by the
-# clock crossing below.
+# scan_out, which get the core ports' budget. The pclk chain's end is bounded by the clock
+# crossing below.
 set_input_delay {*}$outside -max 500 [get_ports {scan_in[*]}]
 set_input_delay {*}$outside -min 0 [get_ports {scan_in[*]}]
 set_output_delay {*}$outside -max 500 [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
+# No setup check on scan_out in this mode: the interface specification (Scan) defines scan_out
+# only while scan_en is high, and the tester strobes it only in shift, at 100 MHz, where the
+# shift mode times these ports. Hold stays checked.
+set_false_path -setup -to [get_ports {scan_out[*]}]
 
 # Resets
 # rst_n and presetn are asserted asynchronously and reach only the first stage of their

@@ -429,6 +429,9 @@ within one clock domain. Chain ``4K + J`` (0 to 31) is chain J of tile K, chains
 chain 40 is the top's ``pclk`` chain. The scan flip-flops have only an inverted output, so a chain with an odd number of
 cells inverts its data.
 
+``scan_out`` is defined only while ``scan_en`` is 1, and is strobed only in shift mode. In functional mode it carries
+the chain ends' values with no timing promise, and must not be sampled.
+
 Tile ports
 ----------
 

@@ -1,6 +1,9 @@
 # Sign-off of the cluster top
 include = "signoff/cobar_cms.limits.toml"
 design = "designs/cobar_cms.json"
+# The top is timed, simulated and checked flat with its eight tiles, about 230,000
+# cells, so every tool's time-out is four times the default
+patience = 4
 
 [files]
 synth = "build/cobar_cms/synth.v"

@@ -51,6 +51,15 @@ set cap_margin 20
 # Rounds of repair on the global routes
 set grt_repair_rounds 3
 
+# Offer the kit's delay cells (HB1 to HB4, barred with the other *xp* cells) to
+# hold repair alone, in the primary flavour. Most hold misses at the top are on
+# scan paths between neighbouring flops, and one delay cell replaces several
+# BUFx2 there.
+proc allow_hold_cells {} {
+  restrict_to_primary_vt
+  unset_dont_use [get_lib_cells */HB*_ASAP7_75t_$::vt_primary]
+}
+
 # Global routing
 # M8 and M9 carry only power.
 set routing_adjustments {M2 0.5 M3 0.4 M4 0.25 M5 0.25 M6 0.25 M7 0.25}

@@ -5,6 +5,26 @@ source flow/common/corners.tcl
 source flow/top/backend.tcl
 set start [clock milliseconds]
 
+# Legalize the cells that are new or resized since a list of names and masters,
+# keeping every other cell where it stands
+proc legalize_new_cells {cells_before} {
+  set block [ord::get_db_block]
+  global_connect
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $cells_before $name]} continue
+    if {[dict get $cells_before $name] ne [[$inst getMaster] getName]} continue
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked { $inst setPlacementStatus PLACED }
+  check_placement -verbose
+}
+
 suppress_message STA 1111
 suppress_message STA 1212
 open_top_corners $build_dir/5_2_repair.odb
@@ -12,6 +32,20 @@ set block [ord::get_db_block]
 set_wire_parasitics
 restrict_to_primary_vt
 read_flow_sdc
+
+# Repair slew, capacitance and fanout ahead of the route
+# Placement estimates miss the detours of the routes, so the margins cover the
+# step to routed wires. This runs on placement parasitics: repair_design on
+# global-route parasitics reroutes each net that it touches, which took more
+# than 25 minutes without a first result on this top (run top-grt-9).
+estimate_parasitics -placement
+set cells_before {}
+foreach inst [$block getInsts] {
+  dict set cells_before [$inst getName] [[$inst getMaster] getName]
+}
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+legalize_new_cells $cells_before
+report_stage_time repair_design $start
 
 # Route on M2 to M7
 # The tiles' abstracts block M1 to M5 and two thirds of M6, so the buses over
@@ -34,25 +68,24 @@ estimate_parasitics -global_routing
 report_corner_slack $report_dir/grt_before.rpt "At global route"
 report_stage_paths grt_before
 
-# Repair on the routes, in rounds
+# Repair setup on the routes, in rounds
 # Each round legalizes only new and resized cells, so that the other nets keep
 # their routes (on the tile, legalizing every cell after a repair cost 13 ps of
-# setup at SS and 8 ps of hold at FF once the moved cells were rerouted). Slew,
-# capacitance and fanout are repaired in the first round, with margins for the
-# step to extracted wires.
+# setup at SS and 8 ps of hold at FF once the moved cells were rerouted).
+# Hold is left to the next stage (hold_eco.tcl): in run top-grt-10,
+# repair_timing -hold with incremental routing took 15 minutes a round, put in
+# one buffer for 1,488 endpoints and left hold at -69.8 ps, while setup repair
+# took 7 minutes from -143.5 to -5.6 ps.
 report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 1 > $report_dir/grt_electrical_before.rpt
 set cells_start [llength [$block getInsts]]
 set round 0
-while {[corner_slack SS max] < 0 || [corner_slack SS min] < $hold_margin || [corner_slack FF min] < $hold_margin || $round == 0} {
+while {[corner_slack SS max] < 0 || $round == 0} {
   incr round
   set cells_before {}
   foreach inst [$block getInsts] {
     dict set cells_before [$inst getName] [[$inst getMaster] getName]
   }
   global_route -start_incremental
-  if {$round == 1} {
-    repair_design -slew_margin $slew_margin -cap_margin $cap_margin
-  }
   allow_vt {L}
   repair_timing -setup -setup_margin $setup_margin -repair_tns 0 -max_passes 200
   if {[corner_slack SS max] < 0} {
@@ -60,23 +93,9 @@ while {[corner_slack SS max] < 0 || [corner_slack SS min] < $hold_margin || [cor
     repair_timing -setup -setup_margin $setup_margin -repair_tns 0 -max_passes 200
   }
   restrict_to_primary_vt
-  repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 40
 
   # Legalize new and resized cells only
-  global_connect
-  set locked {}
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $cells_before $name]} continue
-    if {[dict get $cells_before $name] ne [[$inst getMaster] getName]} continue
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
-  detailed_placement
-  foreach inst $locked { $inst setPlacementStatus PLACED }
-  check_placement -verbose
+  legalize_new_cells $cells_before
 
   global_route -end_incremental -congestion_report_file $report_dir/grt_incremental_congestion.rpt
   if {[file exists $report_dir/grt_incremental_congestion.rpt] && [file size $report_dir/grt_incremental_congestion.rpt] > 0} {

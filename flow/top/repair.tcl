@@ -39,13 +39,27 @@ if {$slvt > $slvt_limit} {
 }
 report_stage_time repair_setup $start
 
-# Repair hold at both corners with RVT buffers
-restrict_to_primary_vt
+# Repair hold at both corners with RVT buffers and delay cells
+allow_hold_cells
 set cells_before [llength [$block getInsts]]
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 40
+restrict_to_primary_vt
 set hold_buffers [expr {[llength [$block getInsts]] - $cells_before}]
 puts "repair: $hold_buffers cells added by hold repair"
 report_stage_time repair_hold $start
+
+# Win back the setup that hold buffers on shared input paths cost, keeping
+# those buffers, then repair any hold that the resizing lost
+if {[corner_slack SS max] < 0} {
+  allow_vt {L}
+  repair_timing -setup -setup_margin $setup_margin -repair_tns 0 -max_passes 200 -skip_buffer_removal
+  set cells_before [llength [$block getInsts]]
+  allow_hold_cells
+  repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 40
+  restrict_to_primary_vt
+  set hold_buffers [expr {$hold_buffers + [llength [$block getInsts]] - $cells_before}]
+  report_stage_time repair_setup_after_hold $start
+}
 
 # Legalize the new cells
 global_connect

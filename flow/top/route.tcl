@@ -15,7 +15,6 @@ if {![grt::have_routes]} {
 
 # Route on the global guides
 detailed_route -output_drc $report_dir/route_drc.rpt -output_maze $report_dir/route_maze.log \
-  -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer \
   -droute_end_iter $route_iterations -drc_report_iter_step 10 -verbose 1
 report_stage_time detailed_route $start
 

@@ -13,7 +13,7 @@ TOP_ENV = TOP_BUILD=$(TOP_BUILD) TOP_TILE_DIR=$(TOP_TILE_DIR) FLOW_THREADS=$(TOP
 TOP_OPENROAD = $(TOP_ENV) openroad -no_init -no_splash -exit
 
 .PHONY: top-synth top-floorplan top-ir top-place top-picture top-check top-check-bad top-early FORCE
-.PHONY: top-cts top-grt top-route top-final top-gds top-final-picture top-signoff
+.PHONY: top-cts top-grt top-hold top-route top-final top-gds top-final-picture top-signoff
 
 # Stamp a stage's inputs by content
 # The stamp is rewritten only when the hashes change, so a stage runs again
@@ -58,6 +58,8 @@ $(TOP_BUILD)/stamps/cts: flow/top/cts.tcl $(TOP_BACKEND) $(TOP_BUILD)/5_1_cts_tr
 $(TOP_BUILD)/stamps/repair: flow/top/repair.tcl $(TOP_BACKEND) $(TOP_BUILD)/5_1_cts.odb FORCE
 	$(top_stamp)
 $(TOP_BUILD)/stamps/grt: flow/top/grt.tcl $(TOP_BACKEND) $(TOP_BUILD)/5_2_repair.odb FORCE
+	$(top_stamp)
+$(TOP_BUILD)/stamps/hold_eco: flow/top/hold_eco.tcl $(TOP_BACKEND) $(TOP_BUILD)/6_grt.odb FORCE
 	$(top_stamp)
 $(TOP_BUILD)/stamps/route: flow/top/route.tcl $(TOP_BACKEND) $(TOP_BUILD)/6_grt.odb FORCE
 	$(top_stamp)
@@ -110,8 +112,18 @@ $(TOP_BUILD)/5_2_repair.odb: $(TOP_BUILD)/stamps/repair
 $(TOP_BUILD)/6_grt.odb: $(TOP_BUILD)/stamps/grt
 	$(TOP_BACKEND_OPENROAD) -log $(TOP_BUILD)/reports/grt.log flow/top/grt.tcl
 
+# Hold by branch where repair_timing left misses, on the global routes
+# The route does not read this stage's database: after its full second global
+# route, setup and hold were worse than before it (runs/top_route.rst).
+$(TOP_BUILD)/6_1_hold.odb: $(TOP_BUILD)/stamps/hold_eco
+	$(TOP_BACKEND_OPENROAD) -log $(TOP_BUILD)/reports/hold_eco.log flow/top/hold_eco.tcl
+
+# Detailed routing is most of the top's run time and nothing else of the flow
+# runs beside it, so it gets 12 threads
+TOP_ROUTE_THREADS := 12
 $(TOP_BUILD)/7_route.odb: $(TOP_BUILD)/stamps/route
-	$(TOP_BACKEND_OPENROAD) -log $(TOP_BUILD)/reports/route.log flow/top/route.tcl
+	TOP_BUILD=$(TOP_BUILD) TOP_TILE_DIR=$(TOP_TILE_DIR) FLOW_THREADS=$(TOP_ROUTE_THREADS) \
+	  openroad -no_init -no_splash -exit -log $(TOP_BUILD)/reports/route.log flow/top/route.tcl
 
 # Fill, final database, netlists and SPEF per corner
 # Sign-off reads the synthesized netlist as synth.v.
@@ -144,6 +156,7 @@ $(TOP_BUILD)/reports/final.png: $(TOP_BUILD)/final.gds flow/top/route_picture.py
 
 top-cts: $(TOP_BUILD)/5_2_repair.odb
 top-grt: $(TOP_BUILD)/6_grt.odb
+top-hold: $(TOP_BUILD)/6_1_hold.odb
 top-route: $(TOP_BUILD)/7_route.odb
 top-final: $(TOP_BUILD)/final.odb $(TOP_BUILD)/synth.v
 top-gds: $(TOP_BUILD)/final.gds

@@ -1,0 +1,162 @@
+# Top hold repair by branch, on the global routes
+#
+# repair_timing -hold puts its buffers where the hold path begins, and stops
+# where that would break setup. Inputs of the AXI port reach both short paths
+# into registers, which need delay at the slow corner's 5% derates, and long
+# paths into clock-gate enables, which have none to spare; after repair_timing
+# such registers are left missing hold. This stage walks each remaining hold
+# path back from its endpoint and puts a delay cell in front of the first input
+# pin on it whose setup slack covers the delay, driving that pin alone, so that
+# the other branches of the net keep their timing.
+
+source flow/top/settings.tcl
+source flow/common/corners.tcl
+source flow/top/backend.tcl
+set start [clock milliseconds]
+
+suppress_message STA 1111
+suppress_message STA 1212
+open_top_corners $build_dir/6_grt.odb
+set block [ord::get_db_block]
+set_wire_parasitics
+read_flow_sdc
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
+foreach {layer adjustment} $routing_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+estimate_parasitics -global_routing
+report_corner_slack $report_dir/hold_eco_before.rpt "Before the hold ECO"
+
+# Delay cells, shortest first, and the setup slack that a pin must keep beyond
+# the delay it takes on, in ps. A cell delays the slow corner's setup path by
+# about twice what it adds to the fast corner's hold path, which the factor
+# covers.
+set delay_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+set setup_factor 2.0
+set setup_guard $setup_margin
+set passes 6
+
+# The delay cell for a need in ps: the longer cells for the larger needs
+proc delay_cell_for {need} {
+  set cells $::delay_cells
+  if {$need > 45} { return [lindex $cells 3] }
+  if {$need > 30} { return [lindex $cells 2] }
+  if {$need > 15} { return [lindex $cells 1] }
+  return [lindex $cells 0]
+}
+
+# The input pins of a path, from its endpoint back. Path objects are read at
+# once and not kept, since the timer frees them when it updates; pins stay.
+proc path_input_pins {path_end} {
+  set pins {}
+  foreach pin [[$path_end path] pins] {
+    if {[$pin is_top_level_port]} continue
+    if {[get_property $pin direction] ne "input"} continue
+    lappend pins $pin
+  }
+  return $pins
+}
+
+# The first of those pins whose setup slack covers the delay; none when no pin
+# on the path has the room
+proc branch_pin {pins need} {
+  foreach pin $pins {
+    set slack [get_property $pin slack_max]
+    if {$slack eq "" || $slack > 1e20} continue
+    if {$slack >= $::setup_factor * $need + $::setup_guard} { return $pin }
+  }
+  return ""
+}
+
+# Set up the detailed placer's grid with every cell locked, so that
+# insert_buffer can legalize its cells (without it the placer divides by zero)
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked { $inst setPlacementStatus PLACED }
+
+unset_dont_use [get_lib_cells */HB*_ASAP7_75t_$vt_primary]
+set inserted {}
+for {set pass 1} {$pass <= $passes} {incr pass} {
+  # Choose every pin of the pass on one timing state, then put the cells in,
+  # so that the timer is not updated after each cell. The endpoints without a
+  # branch that has room are those of the last pass.
+  set chosen {}
+  set skipped {}
+  set ends {}
+  foreach corner {SS FF} {
+    foreach path_end [find_timing_paths -path_delay min -corner $corner -group_path_count 5000 -endpoint_path_count 1 -slack_max $hold_margin] {
+      set end_name [get_full_name [$path_end pin]]
+      if {[dict exists $ends $end_name]} continue
+      set need [expr {$hold_margin - [$path_end slack] * 1e12}]
+      dict set ends $end_name [list $corner $need [path_input_pins $path_end]]
+    }
+  }
+  dict for {end_name entry} $ends {
+    lassign $entry corner need pins
+    set pin [branch_pin $pins $need]
+    if {$pin eq ""} {
+      dict set skipped $end_name [format "%s %.1f" $corner $need]
+      continue
+    }
+    set pin_name [get_full_name $pin]
+    if {[dict exists $chosen $pin_name]} continue
+    dict set chosen $pin_name [list $pin $need]
+  }
+  set count 0
+  dict for {pin_name entry} $chosen {
+    lassign $entry pin need
+    set net [get_full_name [get_nets -of_objects $pin]]
+    set name [format "hold_eco_%d_%d_" $pass $count]
+    insert_buffer -buffer_cell [delay_cell_for $need] -net $net -load_pins [list $pin_name] -buffer_name $name
+    lappend inserted $name
+    incr count
+  }
+  puts "hold_eco: pass $pass put in $count delay cells"
+  if {$count == 0} break
+  estimate_parasitics -global_routing
+}
+restrict_to_primary_vt
+
+# Legalize the new cells only, so that the other nets keep their routes
+global_connect
+set locked {}
+foreach inst [$block getInsts] {
+  if {[string match hold_eco_* [$inst getName]]} continue
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked { $inst setPlacementStatus PLACED }
+check_placement -verbose
+
+# Route again, as at global route, and stop on any overflow
+# The database keeps the guides but not the router's state, so the new nets
+# are not routed incrementally: the whole top is routed again.
+global_route -congestion_report_file $report_dir/hold_eco_congestion.rpt -congestion_iterations 50
+if {[file exists $report_dir/hold_eco_congestion.rpt] && [file size $report_dir/hold_eco_congestion.rpt] > 0} {
+  error "global route left congestion markers in $report_dir/hold_eco_congestion.rpt"
+}
+estimate_parasitics -global_routing
+
+# Record what was put in and what was left
+set channel [open $report_dir/hold_eco.rpt w]
+puts $channel "delay_cells_added [llength $inserted]"
+dict for {name why} $skipped {
+  puts $channel "no_branch $name $why"
+}
+close $channel
+puts "hold_eco: [llength $inserted] delay cells, [dict size $skipped] endpoints without a branch that has room"
+
+check_supplies
+report_stage_paths hold_eco
+report_corner_slack $report_dir/hold_eco_summary.rpt "After the hold ECO"
+write_checkpoint $build_dir/6_1_hold.odb
+report_stage_time hold_eco $start

@@ -1,0 +1,118 @@
+Top: crossbar change, clock tree, repair and route
+==================================================
+
+The runs of this record start from commit ``1a47cec``, which changed the crossbar after run top-cts-6 (see
+:doc:`top_cts`), and carry the top through its clock tree, repair and global route (``make top-place``,
+``make top-cts``, ``make top-grt``; 6 threads for placement, 8 for the back end).
+
+Crossbar change
+---------------
+
+Repair after the tree of top-cts-6 stalled at -187.5 ps on the enables of the crossbar's bank request clock gates
+(``u_xbar.gen_bank[*].u_gate_request.u_icg/ENA``). The enable carried 1,020 ps of logic from the input buffer's read
+pointer, through the buffer's read multiplexer, the bank compare, the round-robin arbiter and the OR of its grants,
+while the gate's clock arrives 113 ps ahead of the registers it gates (mean at SS). Two changes in the RTL:
+
+* each input buffer keeps the valid bit and the bank number of its head entry in registers of its own, loaded from
+  the next head entry or from the request written into it, so that arbitration starts from a register;
+* a bank's request register is enabled by any request to the bank rather than by the OR of the grants, since the
+  arbiter grants exactly one requester of any non-empty set.
+
+Assertions in ``cms_xbar_fifo`` and ``cms_xbar_arbiter`` check both in every simulation. The top's bench passes, 13 of
+13, with coverage of 99.4% of lines and 99.0% of branches, and 27 of 30 mutants and 20 of 20 control mutants caught
+(``signoff run --only lock,design,bench,coverage,mutants`` at ``1a47cec``).
+
+On the placed top with ideal clocks (run top-place-8, a probe on ``4_place.odb`` at SS) the gate enables arrive at
+669 ps with +339.3 ps of slack, and the worst bank write-data register has +64.9 ps. The placed top has 64,307 cells
+with 17,570 taps and end caps (46,737 without), and its worst setup slack is -23.6 ps on one endpoint.
+
+Clock tree and repair
+---------------------
+
+The tree (``make top-cts``) is the one of top-cts-6 built on the new placement, and came out the same in both runs
+below (runs top-cts-8 and top-cts-9):
+
+.. list-table::
+   :header-rows: 1
+
+   * - sinks (``cts_latency.rpt``, placement parasitics)
+     - SS
+     - FF
+   * - top registers (10,866)
+     - 743.6 ps
+     - 421.7 ps
+   * - clock gates on ``clk`` (127)
+     - 629.1 ps
+     - 361.3 ps
+   * - tile registers (pin plus the tile's latency)
+     - 758.9 ps
+     - 430.2 ps
+   * - L1 macro clock pins
+     - 719.6 ps
+     - 391.8 ps
+   * - bank macro clock pins
+     - 703.9 ps
+     - 384.1 ps
+
+Seven tiles are within -8 to +14 ps of their pin targets at SS. ``u_tile7`` is again late, 95.1 ps at SS (558.9 ps
+against 463.8 ps) and 62.9 ps at FF, and bank 7's first macro, tapped from its net, is 86.4 ps late at SS.
+
+top-cts-8 repaired setup to 9 failing endpoints and then hold, which added 8,193 cells; setup ended at -109.2 ps on
+37 endpoints. The worst were the tiles' scan outputs in functional mode (``u_tile7/scan_out[2]`` to ``scan_out[30]``:
+551.7 ps inside the tile from its clock pin and 333 ps of wire and repeaters to the south edge, against a 0.5 ns
+budget), and the AXI port's inputs, where hold buffers put on the shared input nets delayed the paths into the DMA
+write buffer's clock-gate enables (``axi_wvalid`` to ``u_dma.u_write_buffer.gen_entry[1].u_gate.u_icg/ENA``,
+-84.7 ps).
+
+Three changes followed (run top-cts-9):
+
+* no setup check on ``scan_out`` in functional mode (``set_false_path -setup``, hold kept): the interface
+  specification defines ``scan_out`` only while ``scan_en`` is high, the tester strobes it only in shift, and the shift
+  mode times these ports at 10 ns;
+* hold repair may use the kit's delay cells (HB1 to HB4, barred with the other ``*xp*`` cells elsewhere in the flow);
+* a setup repair that keeps the hold buffers (``-skip_buffer_removal``) after hold repair, then hold again.
+
+top-cts-9 ended with setup at -2.6 ps on 4 endpoints (``core7_req_ready``, from the late ``u_tile7``), and hold at
+-39.0 ps at SS and -38.5 ps at FF on 41 endpoints, with 4,226 cells added for hold, half of top-cts-8's 8,193.
+The hold misses are DMA registers fed from AXI inputs (``axi_awvalid`` to ``u_dma.write_id_q[3]``): the port
+budget counts from a reference register on another branch of the tree, so at SS the 5% derates open a window of about
+75 ps that the input paths must cover, while the same input nets feed clock-gate enables with little setup to spare;
+``repair_timing -hold`` reported that it could not repair them within its margin.
+
+Global route
+------------
+
+Run top-grt-9 ran ``repair_design`` with 20% slew and capacitance margins on global-route parasitics inside
+``global_route -start_incremental``, as the tile's flow does. It printed no progress in 27 minutes (one core busy) and
+was stopped; the tool reroutes every net that it touches in that mode (the OpenROAD issue "Speed up global route" describes the same cost on
+large designs). The electrical repair now runs before the route on placement parasitics, with the same margins.
+
+Run top-grt-10: ``repair_design`` fixed 373 slew violations with 663 buffers in 98 s. Global route had no overflow
+after 7 extra iterations (4 minutes; M2 19.6%, M3 25.8%, M4 16.7%, M5 19.5%, M6 7.3%, M7 8.3% of the resources, 1.07 m
+of wire). At global route, setup was -143.5 ps at SS on the crossbar (``u_xbar.gen_master[7].u_fifo.head_valid_q`` to
+``u_xbar.gen_bank[0].wdata_q[57]``, launched on a register-tree leaf at 905 ps and captured behind a gate at 851 ps)
+and hold -62.6 ps at SS and -60.7 ps at FF. Setup repair in the first round took setup to -5.6 ps in 7 minutes; hold
+repair then took 15 minutes, resized 77 cells, put in one buffer for 1,488 endpoints, and left hold at -69.8 ps. The
+run was stopped in its second round.
+
+Run top-grt-11 (``make top-grt``) repairs setup alone on the routes, in up to three rounds, and leaves hold to a later
+stage. After three rounds setup is -5.6 ps on ``core7_req_ready`` (from ``u_tile7``, clocked 95 ps late), and hold is
+-69.5 ps at SS and -64.4 ps at FF on 494 endpoints. The top has 72,733 cells, 55,131 of them standard cells without
+its 17,570 taps and end caps and 32 macros (17,039 buffers, 2,290 inverters, 10,866 flops, 129 clock gates), 0.9%
+LVT and one SLVT cell; the standard-cell utilization is 61.2%. With eight tiles of 21,319 cells the cluster has about
+225,700 cells, 7% over the 211,000 planned, mostly in the top's buffers (17,039 against 9,339 at placement).
+
+Hold by branch (not in the route's path)
+----------------------------------------
+
+``flow/top/hold_eco.tcl`` (``make top-hold``, run top-hold-1 in a scratch folder on the ``6_grt.odb`` of top-grt-11)
+walks each hold path back from its endpoint and puts a delay cell in front of the first input pin whose setup slack
+covers twice the delay plus 10 ps, driving that pin alone. In six passes it put in 1,841 delay cells (1,483, 227, 62,
+38, 18 and 13) and found one endpoint without room (``u_tile7/core_req_valid``, 26 ps short at FF). It then
+legalized the new cells and routed the whole top again, since the database keeps the guides but not the router's
+state. After that route setup was -63.5 ps at SS and hold -56.5 ps at SS and -86.6 ps at FF, on paths that had
+passed before (scan hops such as ``u_xbar.gen_master[1].u_port.req_wdata[36]`` to ``u_l1_ram1.expected_q``). The
+second full route reroutes the clock nets with the rest, which is the likely cause; it was not checked path by path.
+The parasitics of the new nets were also missing during the passes (``EST-0026``, missing routes), so each pass chose
+on estimates. The stage is therefore kept out of the route's path. The next form is an ECO
+on the routed database, where only the changed nets are rerouted.
