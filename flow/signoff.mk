@@ -9,7 +9,7 @@ CHECKS_PYTHON := python3
 # The tile's also write its abstract and timing views, which the top reads. The
 # top's back end does not run its placement on its own, so that comes first.
 SIGNOFF_TILE_TARGETS ?= tile-final
-SIGNOFF_TOP_TARGETS ?= top-place top-final top-gds
+SIGNOFF_TOP_TARGETS ?= top-place top-final top-gds top-views
 
 .PHONY: signoff signoff-tile signoff-top signoff-checks
 .PHONY: check-scan-tile check-scan-top check-flat-timing check-ir-placements check-layout-targets

@@ -159,3 +159,81 @@ One row for each run of the flow that decided something, failed ones included. S
      - (none)
      - (not read)
      - :doc:`top_cts`
+   * - top-place-8
+     - cobar_cms
+     - detailed placement (crossbar change)
+     - -23.6
+     - -23.6
+     - (not read)
+     - (none)
+     - (none)
+     - 8,541
+     - :doc:`top_route`
+   * - top-cts-8
+     - cobar_cms
+     - clock tree, repair
+     - -109.2
+     - -998
+     - +9.4 (FF)
+     - (none)
+     - (none)
+     - (not read)
+     - :doc:`top_route`
+   * - top-cts-9
+     - cobar_cms
+     - clock tree, repair (delay cells for hold)
+     - -2.6
+     - -8.5
+     - -38.5 (FF)
+     - (none)
+     - (none)
+     - 9,647
+     - :doc:`top_route`
+   * - top-grt-9
+     - cobar_cms
+     - global route, repair stopped
+     - (not read)
+     - (not read)
+     - (not read)
+     - 0
+     - (none)
+     - (not read)
+     - :doc:`top_route`
+   * - top-grt-10
+     - cobar_cms
+     - global route, repair stopped
+     - -15.3
+     - -122
+     - -64.6 (FF)
+     - 0
+     - (none)
+     - (not read)
+     - :doc:`top_route`
+   * - top-grt-11
+     - cobar_cms
+     - global route, setup repair
+     - -5.6
+     - -5.6
+     - -64.4 (FF)
+     - 0
+     - (none)
+     - 9,759
+     - :doc:`top_route`
+   * - top-hold-1
+     - cobar_cms
+     - hold ECO trial on the global routes
+     - -63.5
+     - (not read)
+     - -86.6 (FF)
+     - 0
+     - (none)
+     - (not read)
+     - :doc:`top_route`
+
+RTL freeze
+----------
+
+The RTL is frozen from commit ``1a47cec`` (2026-12-23), the crossbar change that the clock-gate enable misses of run
+top-cts-6 called for. At that commit the bench passes at both levels, with coverage of 100% of lines and branches in
+the tile and 99.4% of lines and 99.0% of branches at the top, and coverage runs in CI. From here on, a change to
+``rtl/`` needs a reason from a report, a review finding or a failing test, written in its commit message.

@@ -13,7 +13,7 @@ TOP_ENV = TOP_BUILD=$(TOP_BUILD) TOP_TILE_DIR=$(TOP_TILE_DIR) FLOW_THREADS=$(TOP
 TOP_OPENROAD = $(TOP_ENV) openroad -no_init -no_splash -exit
 
 .PHONY: top-synth top-floorplan top-ir top-place top-picture top-check top-check-bad top-early FORCE
-.PHONY: top-cts top-grt top-hold top-route top-final top-gds top-final-picture top-signoff
+.PHONY: top-cts top-grt top-hold top-route top-final top-gds top-views top-final-picture top-signoff
 
 # Stamp a stage's inputs by content
 # The stamp is rewritten only when the hashes change, so a stage runs again
@@ -150,6 +150,14 @@ $(TOP_BUILD)/final.gds: $(TOP_BUILD)/stamps/gds
 	@if grep -q "ERROR" $(TOP_BUILD)/reports/gds.log; then echo "top-gds: stream-out reported errors"; exit 1; fi
 	mv $(TOP_BUILD)/gds/cobar_cms.gds $@
 
+# Abstract and timing views of the routed top, one session a corner
+$(TOP_BUILD)/stamps/views: flow/top/views.tcl $(TOP_COMMON) constraints/cobar_cms.func.sdc $(TOP_BUILD)/final.odb FORCE
+	$(call top_stamp,,$(TOP_TILE_TIMING))
+$(TOP_BUILD)/views/cobar_cms.lef $(TOP_BUILD)/views/cobar_cms_SS.lib $(TOP_BUILD)/views/cobar_cms_TT.lib $(TOP_BUILD)/views/cobar_cms_FF.lib &: $(TOP_BUILD)/stamps/views
+	for corner in SS TT FF; do \
+	  VIEW_CORNER=$$corner $(TOP_OPENROAD) -log $(TOP_BUILD)/reports/views_$$corner.log flow/top/views.tcl || exit 1; \
+	done
+
 # Picture of the routed top from its layout
 $(TOP_BUILD)/reports/final.png: $(TOP_BUILD)/final.gds flow/top/route_picture.py
 	$(PYTHON_EXE) flow/top/route_picture.py $(TOP_BUILD)/final.gds $@
@@ -160,6 +168,7 @@ top-hold: $(TOP_BUILD)/6_1_hold.odb
 top-route: $(TOP_BUILD)/7_route.odb
 top-final: $(TOP_BUILD)/final.odb $(TOP_BUILD)/synth.v
 top-gds: $(TOP_BUILD)/final.gds
+top-views: $(TOP_BUILD)/views/cobar_cms.lef
 top-final-picture: $(TOP_BUILD)/reports/final.png
 
 # Full sign-off of the top
