@@ -116,3 +116,12 @@ second full route reroutes the clock nets with the rest, which is the likely cau
 The parasitics of the new nets were also missing during the passes (``EST-0026``, missing routes), so each pass chose
 on estimates. The stage is therefore kept out of the route's path. The next form is an ECO
 on the routed database, where only the changed nets are rerouted.
+
+Detailed route
+--------------
+
+Run top-route-11 (``make top-route``, 12 threads, on the ``6_grt.odb`` of top-grt-11) started its first iteration at
+09:08. It had 10% of the top routed with no violation after 3.4 minutes, 50% with 10,630 after 28 minutes and 80%
+with 16,719 after 51 minutes, at 26.3 GB of memory, when the kernel killed it for lack of memory: CI ran beside it on
+the same machine (48 GB), and the router's process had reached 28.6 GB. Nothing of it was kept. Run top-route-12
+started the same stage again at 10:28 with nothing beside it.
