@@ -125,3 +125,9 @@ Run top-route-11 (``make top-route``, 12 threads, on the ``6_grt.odb`` of top-gr
 with 16,719 after 51 minutes, at 26.3 GB of memory, when the kernel killed it for lack of memory: CI ran beside it on
 the same machine (48 GB), and the router's process had reached 28.6 GB. Nothing of it was kept. Run top-route-12
 started the same stage again at 10:28 with nothing beside it.
+
+top-route-12 ended its first iteration with 28,102 violations after 62 minutes (peak 28.0 GB), and its second
+iteration stood at 60% with 18,747 violations at 12:26, 47 minutes in. At that rate the route would not be clean
+before the end of the working session, so no routed database, GDS or sign-off came from it. The next pass starts
+the route again with nothing beside it, and should judge from the first iteration's marker map where the violations
+gather before it commits to the full run.
