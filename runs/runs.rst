@@ -229,6 +229,56 @@ One row for each run of the flow that decided something, failed ones included. S
      - (none)
      - (not read)
      - :doc:`top_route`
+   * - top-route-12
+     - cobar_cms
+     - detailed route, stopped in its second iteration
+     - (not read)
+     - (not read)
+     - (not read)
+     - 0
+     - 28,102 after the first iteration
+     - (not read)
+     - :doc:`top_route`
+   * - top-hold-2
+     - cobar_cms
+     - hold ECO trial, incremental global route
+     - -23.6
+     - -558.8
+     - -16.0 (FF)
+     - 0
+     - (none)
+     - (not read)
+     - :doc:`top_route`
+   * - top-hold-3
+     - cobar_cms
+     - setup recovery trial on top-hold-2
+     - -18.7
+     - -149.0
+     - -16.0 (FF)
+     - 0
+     - (none)
+     - (not read)
+     - :doc:`top_route`
+   * - top-hold-4
+     - cobar_cms
+     - hold ECO with setup recovery (make top-hold)
+     - -18.7
+     - -172.6
+     - -16.0 (FF)
+     - 0
+     - (none)
+     - (not read)
+     - :doc:`top_route`
+   * - top-route-13
+     - cobar_cms
+     - detailed route from top-grt-11, stopped in its first iteration for top-hold-4
+     - (not read)
+     - (not read)
+     - (not read)
+     - 0
+     - (not read)
+     - (not read)
+     - :doc:`top_route`
 
 RTL freeze
 ----------

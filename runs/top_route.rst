@@ -102,8 +102,8 @@ its 17,570 taps and end caps and 32 macros (17,039 buffers, 2,290 inverters, 10,
 LVT and one SLVT cell; the standard-cell utilization is 61.2%. With eight tiles of 21,319 cells the cluster has about
 225,700 cells, 7% over the 211,000 planned, mostly in the top's buffers (17,039 against 9,339 at placement).
 
-Hold by branch (not in the route's path)
-----------------------------------------
+Hold by branch
+--------------
 
 ``flow/top/hold_eco.tcl`` (``make top-hold``, run top-hold-1 in a scratch folder on the ``6_grt.odb`` of top-grt-11)
 walks each hold path back from its endpoint and puts a delay cell in front of the first input pin whose setup slack
@@ -112,10 +112,36 @@ covers twice the delay plus 10 ps, driving that pin alone. In six passes it put 
 legalized the new cells and routed the whole top again, since the database keeps the guides but not the router's
 state. After that route setup was -63.5 ps at SS and hold -56.5 ps at SS and -86.6 ps at FF, on paths that had
 passed before (scan hops such as ``u_xbar.gen_master[1].u_port.req_wdata[36]`` to ``u_l1_ram1.expected_q``). The
-second full route reroutes the clock nets with the rest, which is the likely cause; it was not checked path by path.
-The parasitics of the new nets were also missing during the passes (``EST-0026``, missing routes), so each pass chose
-on estimates. The stage is therefore kept out of the route's path. The next form is an ECO
-on the routed database, where only the changed nets are rerouted.
+second full route reroutes the clock nets with the rest. One path of its FF hold report shows it: the leaf net from
+``clkbuf_4_2_0_clk_regs`` to ``clkbuf_leaf_1_clk_regs`` has 116.0 ps of wire delay and a 345.8 ps slew at FF, so
+the capture clock of that hold path came late. The parasitics of the new nets were also missing during the passes
+(``EST-0026``, missing routes), so each pass chose on estimates.
+
+An ECO on the routed database is no way out at the top: the router has no incremental mode, and the tile's slew ECO
+(``runs/tile_eco.rst``) rerouted the whole tile, 12.6 minutes for its first iteration against 15.8 for the first
+iteration of the tile's full route in tile-route-2, so an ECO route of the top would cost about as much as its full
+route. The hold ECO therefore stays at global route and keeps
+the routes it does not need to change:
+
+* top-hold-2 (scratch folder, 3 threads): the same six passes inside ``global_route -start_incremental`` and
+  ``-end_incremental``, so that only the split nets are routed again and the new nets have routes while the passes
+  choose (no ``EST-0026``). 1,841 delay cells in 11 minutes; hold +13.0 ps at SS and -16.0 ps at FF on 3 endpoints,
+  setup -23.6 ps at SS on 55 endpoints (TNS -558.8 ps). The setup misses are AXI input paths into DMA registers where
+  a cell of the ECO landed on a path that already held two HB4 cells of ``repair_timing``, e.g. ``axi_araddr[30]`` to
+  ``u_dma.u_read_burst.addr_q[30]``: two HB4 (112.5 and 105.8 ps) and one HB1 (41.0 ps) on the path. Cells chosen
+  in one pass each saw the setup room of the path alone.
+* top-hold-3 (scratch, on the database of top-hold-2): ``flow/top/hold_recover.tcl`` swaps delay cells on each setup
+  miss for the next shorter one, and keeps a swap only while the hold slack at the cell's output stays at or above
+  the 10 ps margin (or above its old value). 47 swaps in 22 s; setup -18.7 ps on 25 endpoints (TNS -149.0 ps), hold
+  unchanged.
+* top-hold-4 (``make top-hold``, 8 threads, 9.4 minutes): both in one stage. 1,841 delay cells, 40 swaps; setup
+  -18.7 ps at SS on 31 endpoints (TNS -172.6 ps), hold +13.0 ps at SS and -16.0 ps at FF on 3 endpoints:
+  ``core7_req_valid`` into ``u_tile7`` (-16.0 ps, the endpoint that no branch has room for, with ``u_tile7`` clocked
+  late), ``axi_awsize[2]`` to ``u_dma.u_write_burst.error_q`` (-4.4 ps) and ``axi_arvalid`` to
+  ``u_dma.u_read_burst.wrap_mask_q[2]`` (-2.4 ps). Setup paths at global route have come out better after the
+  detailed route in the tile's runs; that is not yet seen here.
+
+The detailed route now reads ``6_1_hold.odb`` of this stage.
 
 Detailed route
 --------------
@@ -128,6 +154,11 @@ started the same stage again at 10:28 with nothing beside it.
 
 top-route-12 ended its first iteration with 28,102 violations after 62 minutes (peak 28.0 GB), and its second
 iteration stood at 60% with 18,747 violations at 12:26, 47 minutes in. At that rate the route would not be clean
-before the end of the working session, so no routed database, GDS or sign-off came from it. The next pass starts
-the route again with nothing beside it, and should judge from the first iteration's marker map where the violations
-gather before it commits to the full run.
+before the end of the working session, so no routed database, GDS or sign-off came from it. Its first iteration's
+markers, from the log (the marker file is written every 10 iterations only): 7,443 ``eolKeepOut`` on M2, 3,416 ``Rect
+Only`` on M6, 1,430 shorts on M2, 1,002 on M7 and 859 on V6, the rest spread over M2 to M6. The M7 and V6 shorts lie
+where the signal routes meet the M7 straps (0.544 um wide on a 5.4 um pitch); where the M6 markers lie was not read.
+
+Run top-route-13 started the same route from ``6_grt.odb`` at 15:01 and was stopped in its first iteration at 15:50,
+once top-hold-4 had given a database with hold nearly met. Run top-route-14 (``make top-route``, 12 threads, on the
+``6_1_hold.odb`` of top-hold-4) started at 15:52.

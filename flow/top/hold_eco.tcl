@@ -7,11 +7,14 @@
 # such registers are left missing hold. This stage walks each remaining hold
 # path back from its endpoint and puts a delay cell in front of the first input
 # pin on it whose setup slack covers the delay, driving that pin alone, so that
-# the other branches of the net keep their timing.
+# the other branches of the net keep their timing. Cells chosen in one pass can
+# add up on one setup path; those paths then get shorter delay cells
+# (flow/top/hold_recover.tcl). Only the split nets are routed again.
 
 source flow/top/settings.tcl
 source flow/common/corners.tcl
 source flow/top/backend.tcl
+source flow/top/hold_recover.tcl
 set start [clock milliseconds]
 
 suppress_message STA 1111
@@ -80,6 +83,12 @@ foreach inst [$block getInsts] {
 detailed_placement
 foreach inst $locked { $inst setPlacementStatus PLACED }
 
+# Keep the global routes of every net that the ECO leaves alone
+# A full second global route rerouted clock nets too, and one leaf net of the
+# register tree came out 116 ps slower (top-hold-1), so only the nets that
+# the delay cells split are routed again.
+global_route -start_incremental
+
 unset_dont_use [get_lib_cells */HB*_ASAP7_75t_$vt_primary]
 set inserted {}
 for {set pass 1} {$pass <= $passes} {incr pass} {
@@ -121,13 +130,20 @@ for {set pass 1} {$pass <= $passes} {incr pass} {
   if {$count == 0} break
   estimate_parasitics -global_routing
 }
+
+# Give back setup where two cells of a pass landed on one setup path
+set swaps [recover_setup_on_delay_cells $block $vt_primary $hold_margin $report_dir/hold_recover.rpt]
+set swapped {}
+foreach swap $swaps { dict set swapped [lindex $swap 0] 1 }
+puts "hold_eco: [llength $swaps] delay cells swapped for shorter ones"
 restrict_to_primary_vt
 
-# Legalize the new cells only, so that the other nets keep their routes
+# Legalize the new and swapped cells only, so that the other nets keep their routes
 global_connect
 set locked {}
 foreach inst [$block getInsts] {
   if {[string match hold_eco_* [$inst getName]]} continue
+  if {[dict exists $swapped [$inst getName]]} continue
   if {[$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
@@ -137,10 +153,8 @@ detailed_placement
 foreach inst $locked { $inst setPlacementStatus PLACED }
 check_placement -verbose
 
-# Route again, as at global route, and stop on any overflow
-# The database keeps the guides but not the router's state, so the new nets
-# are not routed incrementally: the whole top is routed again.
-global_route -congestion_report_file $report_dir/hold_eco_congestion.rpt -congestion_iterations 50
+# Route the split nets, and stop on any overflow
+global_route -end_incremental -congestion_report_file $report_dir/hold_eco_congestion.rpt
 if {[file exists $report_dir/hold_eco_congestion.rpt] && [file size $report_dir/hold_eco_congestion.rpt] > 0} {
   error "global route left congestion markers in $report_dir/hold_eco_congestion.rpt"
 }
@@ -149,6 +163,7 @@ estimate_parasitics -global_routing
 # Record what was put in and what was left
 set channel [open $report_dir/hold_eco.rpt w]
 puts $channel "delay_cells_added [llength $inserted]"
+puts $channel "delay_cells_swapped [llength $swaps]"
 dict for {name why} $skipped {
   puts $channel "no_branch $name $why"
 }

@@ -6,11 +6,11 @@ set start [clock milliseconds]
 
 suppress_message STA 1212
 set_flow_threads
-read_db $build_dir/6_grt.odb
+read_db $build_dir/6_1_hold.odb
 set block [ord::get_db_block]
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
 if {![grt::have_routes]} {
-  error "6_grt.odb holds no global routes"
+  error "6_1_hold.odb holds no global routes"
 }
 
 # Route on the global guides

@@ -59,9 +59,9 @@ $(TOP_BUILD)/stamps/repair: flow/top/repair.tcl $(TOP_BACKEND) $(TOP_BUILD)/5_1_
 	$(top_stamp)
 $(TOP_BUILD)/stamps/grt: flow/top/grt.tcl $(TOP_BACKEND) $(TOP_BUILD)/5_2_repair.odb FORCE
 	$(top_stamp)
-$(TOP_BUILD)/stamps/hold_eco: flow/top/hold_eco.tcl $(TOP_BACKEND) $(TOP_BUILD)/6_grt.odb FORCE
+$(TOP_BUILD)/stamps/hold_eco: flow/top/hold_eco.tcl flow/top/hold_recover.tcl $(TOP_BACKEND) $(TOP_BUILD)/6_grt.odb FORCE
 	$(top_stamp)
-$(TOP_BUILD)/stamps/route: flow/top/route.tcl $(TOP_BACKEND) $(TOP_BUILD)/6_grt.odb FORCE
+$(TOP_BUILD)/stamps/route: flow/top/route.tcl $(TOP_BACKEND) $(TOP_BUILD)/6_1_hold.odb FORCE
 	$(top_stamp)
 $(TOP_BUILD)/stamps/final: flow/top/final.tcl $(TOP_BACKEND) $(TOP_BUILD)/7_route.odb FORCE
 	$(top_stamp)
@@ -113,8 +113,10 @@ $(TOP_BUILD)/6_grt.odb: $(TOP_BUILD)/stamps/grt
 	$(TOP_BACKEND_OPENROAD) -log $(TOP_BUILD)/reports/grt.log flow/top/grt.tcl
 
 # Hold by branch where repair_timing left misses, on the global routes
-# The route does not read this stage's database: after its full second global
-# route, setup and hold were worse than before it (runs/top_route.rst).
+# Only the nets that the delay cells split are routed again (global_route
+# -start_incremental); a full second global route had rerouted the clock nets
+# and lost setup and hold (runs/top_route.rst). The detailed route reads this
+# stage's database.
 $(TOP_BUILD)/6_1_hold.odb: $(TOP_BUILD)/stamps/hold_eco
 	$(TOP_BACKEND_OPENROAD) -log $(TOP_BUILD)/reports/hold_eco.log flow/top/hold_eco.tcl
 
