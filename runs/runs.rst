@@ -269,6 +269,36 @@ One row for each run of the flow that decided something, failed ones included. S
      - (none)
      - (not read)
      - :doc:`top_route`
+   * - top-cts-10
+     - cobar_cms
+     - trial: tree with root buffers one at a time, repair
+     - -16.1
+     - (not read)
+     - -41.4 (FF)
+     - (none)
+     - (none)
+     - (not read)
+     - :doc:`top_route`
+   * - top-grt-12
+     - cobar_cms
+     - trial: global route after top-cts-10
+     - -7.4
+     - -15.7
+     - -76.7 (FF)
+     - 0
+     - (none)
+     - (not read)
+     - :doc:`top_route`
+   * - top-hold-5
+     - cobar_cms
+     - trial: hold ECO after top-grt-12
+     - -35.0
+     - (not read)
+     - -31.2 (FF)
+     - 0
+     - (none)
+     - (not read)
+     - :doc:`top_route`
    * - top-route-13
      - cobar_cms
      - detailed route from top-grt-11, stopped in its first iteration for top-hold-4

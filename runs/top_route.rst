@@ -143,6 +143,23 @@ the routes it does not need to change:
 
 The detailed route now reads ``6_1_hold.odb`` of this stage.
 
+``u_tile7`` by more root delay (trial, not adopted)
+--------------------------------------------------
+
+``u_tile7`` is clocked 95 ps late because ``flow/top/cts.tcl`` counts the root delay buffers from the first one's
+delay (64.3 ps at SS) while the later ones add about 31 ps each: three buffers shifted the roots by 127.9 ps against
+the 218.3 ps that the latest tile needed. A trial in a scratch copy of the flow (runs top-cts-10, top-grt-12 and
+top-hold-5, 3 threads, beside top-route-14) put the root buffers in one at a time until the shift covered the
+lateness: six buffers, 222.2 ps, and every tile within -1.1 to +26.1 ps of its target, ``u_tile7`` at +3.9 ps SS
+and -10.4 ps FF. But the top's registers then sit at 838.2 ps SS and 470.2 ps FF (against 743.6 and 421.7), and the
+5% derates on that longer path widen the window of the port paths: after repair, setup -16.1 ps and hold -41.6 ps at
+SS, all on AXI inputs into DMA registers; at global route setup -7.4 ps and hold -83.3 ps SS / -76.7 ps FF on 766
+endpoints; after the hold ECO setup -35.0 ps on 21 endpoints and hold +11.9 ps SS / -31.2 ps FF, with 105 DMA
+endpoints (address, length, wrap-mask and ID registers) that no branch had room for. That is worse than top-hold-4
+on the same paths, so the change was not taken into the flow; the AXI inputs are the binding paths either way. Their
+setup and hold both miss on one path, which a tree setting cannot mend: the input logic of the DMA engine would need
+a register stage at the port (an RTL change, not made).
+
 Detailed route
 --------------
 
