@@ -6,6 +6,13 @@ set start [clock milliseconds]
 
 suppress_message STA 1212
 set_flow_threads
+foreach name {TOP_ROUTE_ITERATIONS TOP_ROUTE_KEEP_MARKERS} {
+  if {![info exists ::env($name)]} {
+    error "$name is not set: run the stage through make"
+  }
+}
+set route_iterations $::env(TOP_ROUTE_ITERATIONS)
+set keep_markers $::env(TOP_ROUTE_KEEP_MARKERS)
 read_db $build_dir/6_1_hold.odb
 set block [ord::get_db_block]
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
@@ -26,12 +33,20 @@ if {$antenna_nets > 0} {
   error "$antenna_nets nets break the antenna rules"
 }
 
-# Stop on markers left by the router
+# Stop on markers left by the router, unless a first pass keeps them
 set markers [detailed_route_num_drvs]
-puts "route: $markers markers left"
+puts "route: $markers markers left after at most $route_iterations iterations"
+set channel [open $report_dir/route_markers.rpt w]
+puts $channel "iterations $route_iterations"
+puts $channel "markers $markers"
+puts $channel "kept [expr {$markers > 0 && $keep_markers}]"
+close $channel
 if {$markers > 0} {
   write_checkpoint $build_dir/7_route_markers.odb
-  error "$markers routing markers left, see $report_dir/route_drc.rpt and 7_route_markers.odb"
+  if {!$keep_markers} {
+    error "$markers routing markers left, see $report_dir/route_drc.rpt and 7_route_markers.odb"
+  }
+  puts "route: WARNING: $markers markers kept in 7_route.odb for a first pass; the top is not clean"
 }
 if {![design_is_routed]} {
   error "some nets are not routed"

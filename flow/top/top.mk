@@ -62,7 +62,9 @@ $(TOP_BUILD)/stamps/grt: flow/top/grt.tcl $(TOP_BACKEND) $(TOP_BUILD)/5_2_repair
 $(TOP_BUILD)/stamps/hold_eco: flow/top/hold_eco.tcl flow/top/hold_recover.tcl $(TOP_BACKEND) $(TOP_BUILD)/6_grt.odb FORCE
 	$(top_stamp)
 $(TOP_BUILD)/stamps/route: flow/top/route.tcl $(TOP_BACKEND) $(TOP_BUILD)/6_1_hold.odb FORCE
-	$(top_stamp)
+	@mkdir -p $(dir $@)
+	@{ sha256sum $(filter-out FORCE,$^); echo "iterations $(TOP_ROUTE_ITERATIONS) keep_markers $(TOP_ROUTE_KEEP_MARKERS)"; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 $(TOP_BUILD)/stamps/final: flow/top/final.tcl $(TOP_BACKEND) $(TOP_BUILD)/7_route.odb FORCE
 	$(top_stamp)
 $(TOP_BUILD)/stamps/gds: flow/top/top.mk $(TOP_BUILD)/final.def FORCE
@@ -122,9 +124,16 @@ $(TOP_BUILD)/6_1_hold.odb: $(TOP_BUILD)/stamps/hold_eco
 
 # Detailed routing is most of the top's run time and nothing else of the flow
 # runs beside it, so it gets 12 threads
+# A first pass may stop the router early and keep its markers, so that the rest
+# of the flow and sign-off run on a routed top however dirty (make top-route
+# TOP_ROUTE_ITERATIONS=1 TOP_ROUTE_KEEP_MARKERS=1); sign-off then fails its
+# routing and layout checks. Both settings are in the route's stamp.
 TOP_ROUTE_THREADS := 12
+TOP_ROUTE_ITERATIONS ?= 64
+TOP_ROUTE_KEEP_MARKERS ?= 0
 $(TOP_BUILD)/7_route.odb: $(TOP_BUILD)/stamps/route
 	TOP_BUILD=$(TOP_BUILD) TOP_TILE_DIR=$(TOP_TILE_DIR) FLOW_THREADS=$(TOP_ROUTE_THREADS) \
+	  TOP_ROUTE_ITERATIONS=$(TOP_ROUTE_ITERATIONS) TOP_ROUTE_KEEP_MARKERS=$(TOP_ROUTE_KEEP_MARKERS) \
 	  openroad -no_init -no_splash -exit -log $(TOP_BUILD)/reports/route.log flow/top/route.tcl
 
 # Fill, final database, netlists and SPEF per corner
