@@ -19,10 +19,12 @@ proc shorter_delay_cell {master vt} {
 }
 
 # Pin slack in ps, with no path read as a large slack
+# get_property gives a pin's slack in the user's time unit, which the kit's
+# Liberty sets to ps; a path end's slack method gives seconds.
 proc pin_slack_ps {pin side} {
   set slack [get_property $pin slack_$side]
   if {$slack eq "" || $slack > 1e20} { return 1e9 }
-  return [expr {$slack * 1e12}]
+  return $slack
 }
 
 # The delay cells on a path, from its endpoint back, as instance names
