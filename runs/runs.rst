@@ -309,6 +309,96 @@ One row for each run of the flow that decided something, failed ones included. S
      - (not read)
      - (not read)
      - :doc:`top_route`
+   * - top-route-14
+     - cobar_cms
+     - detailed route from top-hold-4, stopped in its second iteration
+     - (not read)
+     - (not read)
+     - (not read)
+     - 0
+     - 28,245 after the first iteration
+     - (not read)
+     - :doc:`top_route`
+   * - top-route-15
+     - cobar_cms
+     - first-pass route of one iteration, ended by a machine replacement
+     - (not read)
+     - (not read)
+     - (not read)
+     - 0
+     - 16,958 at 80% of the first iteration
+     - (not read)
+     - :doc:`top_route`
+   * - tile-route-3
+     - cms_tile
+     - rebuilt from synthesis on a new machine: routed, GDS, sign-off
+     - +27.0
+     - 0
+     - +5.3 (FF)
+     - 0
+     - 0
+     - 3,446 (sign-off)
+     - :doc:`top_route`
+   * - top-place-9
+     - cobar_cms
+     - detailed placement (rebuild)
+     - +11.2
+     - 0
+     - (not read)
+     - (none)
+     - (none)
+     - (not read)
+     - :doc:`top_route`
+   * - top-cts-11
+     - cobar_cms
+     - clock tree, repair (rebuild)
+     - -2.6
+     - -8.5
+     - -38.5 (FF)
+     - (none)
+     - (none)
+     - (not read)
+     - :doc:`top_route`
+   * - top-grt-13
+     - cobar_cms
+     - global route, setup repair (rebuild)
+     - +5.8
+     - 0
+     - -72.8 (FF)
+     - 0
+     - (none)
+     - 9,758
+     - :doc:`top_route`
+   * - top-hold-6
+     - cobar_cms
+     - hold ECO with setup recovery, margin read in the wrong unit
+     - -18.8
+     - -231.4
+     - -20.2 (FF)
+     - 0
+     - (none)
+     - (not read)
+     - :doc:`top_route`
+   * - top-route-16
+     - cobar_cms
+     - detailed route from top-hold-6, stopped in its first iteration
+     - (not read)
+     - (not read)
+     - (not read)
+     - 0
+     - (not read)
+     - (not read)
+     - :doc:`top_route`
+   * - top-hold-7
+     - cobar_cms
+     - hold ECO with setup recovery at a 10 ps hold margin
+     - -41.3
+     - -362.0
+     - -20.5 (FF)
+     - 0
+     - (none)
+     - (not read)
+     - :doc:`top_route`
 
 RTL freeze
 ----------

@@ -179,3 +179,46 @@ where the signal routes meet the M7 straps (0.544 um wide on a 5.4 um pitch); wh
 Run top-route-13 started the same route from ``6_grt.odb`` at 15:01 and was stopped in its first iteration at 15:50,
 once top-hold-4 had given a database with hold nearly met. Run top-route-14 (``make top-route``, 12 threads, on the
 ``6_1_hold.odb`` of top-hold-4) started at 15:52.
+It ended its first iteration with 28,245 violations and stood at 60% of its second with 18,893 after about 68
+minutes of it, when it was stopped: a route that needs more than an hour an iteration does not end within a working
+session, so the route was given an iteration count and leave to keep its markers (commit ``2cef308``), for a first
+pass through final, GDS and sign-off on a routed top however dirty. Run top-route-15 (``make top-route
+TOP_ROUTE_ITERATIONS=1 TOP_ROUTE_KEEP_MARKERS=1``) started at 18:11 and stood at 80% of its one iteration with 16,958
+violations at 19:18, when the machine was replaced: every run ended and the build folder was lost.
+
+Rebuild from the committed flow
+-------------------------------
+
+On the new machine both levels were built again from commit ``2cef308`` by ``make``, with nothing kept from before:
+``make tile-final tile-gds`` from synthesis (run tile-route-3, 5 threads), then ``make top-place``, ``make top-cts``,
+``make top-grt`` and ``make top-hold`` (runs top-place-9, top-cts-11, top-grt-13 and top-hold-6).
+
+* tile-route-3: the detailed route ended clean after 7 iterations (6,818, 932, 608, 29, 1, 1 and 0 markers, against
+  6,818, 931, 595, 36, 1, 1 and 0 in tile-route-2), so the router does not repeat exactly from one machine to the
+  next. ``signoff run signoff/cms_tile.toml --record`` gave SIGNOFF PASS, 26 checks passed, with setup +27.0 ps
+  (+27.022 against +27.017), hold +5.35 ps and 4.081 mW, the figures of ``runs/signoff.csv``.
+* top-place-9: 64,312 cells with taps (9,344 buffers); the flow's placement summary reads +11.2 ps of setup slack
+  at SS with ideal clocks.
+* top-cts-11: after the tree and repair, setup -2.6 ps at SS (TNS -8.5 ps), hold -39.0 ps at SS and -38.5 ps at FF,
+  the figures of top-cts-9.
+* top-grt-13: no overflow; setup +5.8 ps at SS, hold -77.7 ps at SS and -72.8 ps at FF on 626 endpoints (top-grt-11
+  had -5.6, -69.5 and -64.4 on 494). 72,736 cells with taps, 17,042 of them buffers, 0.9% LVT and one SLVT cell,
+  utilization 61.2%.
+* top-hold-6: 1,759 delay cells and 50 swaps; setup -18.8 ps at SS on 35 endpoints (TNS -231.4 ps), hold +10.0 ps at
+  SS and -20.2 ps at FF on 14 endpoints, 8 of them with no branch that has room.
+
+Hold recovery read in the wrong unit
+------------------------------------
+
+The refused swaps of top-hold-6 printed hold slacks such as -1.8e13 ps. ``get_property`` gives a pin's slack in the
+user's time unit (ps with the kit's Liberty), and ``flow/top/hold_recover.tcl`` multiplied it by 1e12 as though it
+were in seconds, so every swap that left the hold slack positive stood, and the 10 ps margin was in effect 0 ps. The
+hold ECO's own pin choice reads path slacks in seconds and was right. Commit ``87fcd20`` reads the pin slack as
+given. Run top-hold-7 (``make top-hold``, 8 threads, 5.5 minutes; the same stage in a scratch folder on 3 threads
+gave the same report) kept 1,759 delay cells and refused more swaps: setup -41.3 ps at SS on 48 endpoints (TNS
+-362.0 ps), hold +10.0 ps at SS and -20.5 ps at FF on 14 endpoints. The worst setup path runs from
+``core7_req_addr[8]`` into ``u_tile7``, through an HB2 cell of the ECO (163.0 ps, 202.5 ps slew on the tile's pin)
+that could not be shortened without taking its hold slack below 10 ps; the tile's view gives that pin a setup time
+of 90.7 ps. The others are AXI inputs into DMA
+registers and crossbar head-tag registers. Run top-route-16, started on top-hold-6, was stopped in its first
+iteration for this change.
