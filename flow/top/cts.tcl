@@ -160,7 +160,7 @@ proc build_tap {name prefix net count chain_cell} {
     $cell setPlacementStatus PLACED
     [$cell findITerm A] connect $input
     if {$step < $count} {
-      set input [odb::dbNet_create $block ${prefix}_$step]
+      set input [odb::dbNet_create $block ${prefix}_net_$step]
       $input setSigType CLOCK
       [$cell findITerm Y] connect $input
     }
@@ -294,14 +294,14 @@ if {$late > 10} {
   lassign [split [lindex $root_pins 0] /] root_inst
   set location [lmap value [lrange [[[$block findInst $root_inst] findITerm A] getAvgXY] 1 2] { expr {$value / 1000.0} }]
   insert_buffer -buffer_cell $macro_tap_buffer -load_pins $root_pins -location $location \
-    -buffer_name root_delay_0 -net_name root_delay_0
+    -buffer_name root_delay_0 -net_name root_delay_net_0
   estimate_parasitics -placement
   set step [expr {[pin_clock_arrival [lindex $root_pins 0] SS] - [lindex $before 0]}]
   set wanted [expr {min($root_delay_limit, max(1, round($late / $step)))}]
   puts [format "cts: one root buffer adds %.1f ps at SS, %d wanted" $step $wanted]
   for {set root_buffers 1} {$root_buffers < $wanted} {incr root_buffers} {
     insert_buffer -buffer_cell $macro_tap_buffer -load_pins $root_pins -location $location \
-      -buffer_name root_delay_$root_buffers -net_name root_delay_$root_buffers
+      -buffer_name root_delay_$root_buffers -net_name root_delay_net_$root_buffers
   }
   estimate_parasitics -placement
   set after [lmap corner $repair_corners { pin_clock_arrival [lindex $root_pins 0] $corner }]
