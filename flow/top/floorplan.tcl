@@ -2,6 +2,7 @@
 
 source flow/top/settings.tcl
 source flow/common/scan.tcl
+source flow/top/pin_tracks.tcl
 set start [clock milliseconds]
 
 # Read the netlist
@@ -99,7 +100,9 @@ set east_l1_x [expr {$die_width - $west_l1_x - $l1_width}]
 # Up, from the south edge: the south strip of 27 um, then four tiles at a pitch of the tile
 # height plus a channel of at most 12 um. This gives about 475 um from 1.08 + 27 + 4 x 102 +
 # 3 x 10.3 + 1.08.
-set tile_pitch [snap [expr {$tile_height + $channel_max}] $y_step]
+# The pitch and the first row are then put on the tiles' own grid, so that their pins stay
+# on the top's tracks.
+set tile_pitch [snap [snap [expr {$tile_height + $channel_max}] $y_step] $tile_y_step up]
 set column_height [expr {3 * $tile_pitch + $tile_height}]
 set die_height [snap [expr {2 * $edge_margin + $south_strip + $column_height}] $y_step up]
 set core_box [list $edge_margin $edge_margin [expr {$die_width - $edge_margin}] [expr {$die_height - $edge_margin}]]
@@ -107,7 +110,16 @@ initialize_floorplan -die_area [list 0 0 $die_width $die_height] -core_area $cor
 source $platform_dir/openRoad/make_tracks.tcl
 puts [format "floorplan: die %.3f x %.3f um" $die_width $die_height]
 
-set column_bottom [snap [expr {$edge_margin + $south_strip}] $y_step up]
+# A mirrored tile's pins on a vertical layer (M3) land on the tracks only where the west
+# and east tiles' positions and the tile's width add up to twice the tracks' offset: shift
+# the east tiles by the remainder, toward the spine.
+set m3_x [[$block findTrackGrid [[ord::get_db_tech] findLayer M3]] getGridX]
+set m3_origin [lindex $m3_x 0]
+set m3_pitch [expr {[lindex $m3_x 1] - $m3_origin}]
+set m3_sum [expr {round(($west_tile_x + $tile_width + $east_tile_x) * $dbu) - 2 * $m3_origin}]
+set east_tile_x [expr {$east_tile_x - ($m3_sum % $m3_pitch) / double($dbu)}]
+
+set column_bottom [snap [snap [expr {$edge_margin + $south_strip}] $y_step up] $tile_y_step up]
 set core_span [pin_span $tile_master core_*]
 set l1_span [pin_span $tile_master l1_*]
 for {set k 0} {$k < 8} {incr k} {
@@ -128,6 +140,12 @@ for {set k 0} {$k < 8} {incr k} {
   dict set l1_y_of $k $l1_y
 }
 set column_top [expr {$column_bottom + $column_height}]
+
+# Every tile pin on the top's tracks
+set off_tracks [block_pins_off_tracks $tile_master]
+if {$off_tracks > 0} {
+  error "floorplan: $off_tracks tile pins lie between the top's tracks"
+}
 
 # Bank macros: two columns with their pin edges facing the centre, bank b's pair on one row.
 # Banks 0 to 3 fill the south half of the spine and 4 to 7 the north half, leaving the middle

@@ -39,6 +39,12 @@ set macro_halo 1.08
 # stay on the vertical tracks, and 2.16 um fits the rows and the M4 pitch
 set x_step 1.728
 set y_step 2.16
+# The tiles have pins on M4 and M6 on their west edge, and both levels start their tracks from
+# the same offsets, so a tile's pins lie on the top's tracks only where its y is a multiple of
+# both pitches (0.048 and 0.064 um): 0.192 um. On the 2.16 um grid three rows of tiles in four
+# had their M6 pins between the top's M6 tracks, and the router could not reach them cleanly
+# (run top-route-17).
+set tile_y_step 0.192
 
 # Routing
 set min_routing_layer M2

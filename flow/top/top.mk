@@ -13,6 +13,7 @@ TOP_ENV = TOP_BUILD=$(TOP_BUILD) TOP_TILE_DIR=$(TOP_TILE_DIR) FLOW_THREADS=$(TOP
 TOP_OPENROAD = $(TOP_ENV) openroad -no_init -no_splash -exit
 
 .PHONY: top-synth top-floorplan top-ir top-place top-picture top-check top-check-bad top-early FORCE
+.PHONY: top-pin-tracks top-pin-tracks-bad
 .PHONY: top-cts top-grt top-hold top-route top-final top-gds top-views top-final-picture top-signoff
 
 # Stamp a stage's inputs by content
@@ -30,7 +31,7 @@ $(TOP_BUILD)/stamps/synth: flow/top/synth.tcl $(TOP_RTL) FORCE
 	$(top_stamp)
 $(TOP_BUILD)/stamps/placeholder: flow/top/tile_placeholder.py rtl/cms_tile.sv FORCE
 	$(top_stamp)
-$(TOP_BUILD)/stamps/floorplan: flow/top/floorplan.tcl flow/common/scan.tcl $(TOP_COMMON) constraints/cobar_cms.func.sdc $(TOP_BUILD)/1_synth.v $(if $(findstring placeholder,$(TOP_TILE_DIR)),$(TOP_TILE_VIEWS)) FORCE
+$(TOP_BUILD)/stamps/floorplan: flow/top/floorplan.tcl flow/top/pin_tracks.tcl flow/common/scan.tcl $(TOP_COMMON) constraints/cobar_cms.func.sdc $(TOP_BUILD)/1_synth.v $(if $(findstring placeholder,$(TOP_TILE_DIR)),$(TOP_TILE_VIEWS)) FORCE
 	$(call top_stamp,,$(if $(findstring placeholder,$(TOP_TILE_DIR)),,$(TOP_TILE_VIEWS)))
 $(TOP_BUILD)/stamps/power_grid: flow/top/power_grid.tcl $(TOP_COMMON) $(TOP_BUILD)/2_floorplan.odb FORCE
 	$(top_stamp)
@@ -202,6 +203,16 @@ top-check-bad: $(TOP_BUILD)/4_place.odb
 	@if CHECK_ODB=$(TOP_BUILD)/bad_floorplan.odb $(TOP_OPENROAD) scripts/check_top_floorplan.tcl; then \
 	  echo "top-check-bad: the check passed a bad floorplan"; exit 1; \
 	else echo "top-check-bad: the check failed, as it must"; fi
+
+# Every tile pin on the top's tracks, and the same check failing on a tile moved off them
+top-pin-tracks: $(TOP_BUILD)/2_floorplan.odb
+	CHECK_ODB=$< $(TOP_OPENROAD) scripts/check_pin_tracks.tcl
+
+top-pin-tracks-bad: $(TOP_BUILD)/2_floorplan.odb
+	CHECK_SOURCE_ODB=$< CHECK_ODB=$(TOP_BUILD)/bad_pin_tracks.odb $(TOP_OPENROAD) tests/cases/top_pin_tracks_bad.tcl
+	@if CHECK_ODB=$(TOP_BUILD)/bad_pin_tracks.odb $(TOP_OPENROAD) scripts/check_pin_tracks.tcl; then \
+	  echo "top-pin-tracks-bad: the check passed a tile off the tracks"; exit 1; \
+	else echo "top-pin-tracks-bad: the check failed, as it must"; fi
 
 # Constraints and taps on the placed top
 top-early: $(TOP_BUILD)/4_place.odb
