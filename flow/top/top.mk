@@ -170,9 +170,9 @@ $(TOP_BUILD)/views/cobar_cms.lef $(TOP_BUILD)/views/cobar_cms_SS.lib $(TOP_BUILD
 	  VIEW_CORNER=$$corner $(TOP_OPENROAD) -log $(TOP_BUILD)/reports/views_$$corner.log flow/top/views.tcl || exit 1; \
 	done
 
-# Picture of the routed top from its layout
-$(TOP_BUILD)/reports/final.png: $(TOP_BUILD)/final.gds flow/top/route_picture.py
-	$(PYTHON_EXE) flow/top/route_picture.py $(TOP_BUILD)/final.gds $@
+# Picture of the routed top from its layout, M3 to M6 in solid colours as for the tile
+$(TOP_BUILD)/reports/final.png: $(TOP_BUILD)/final.gds flow/common/gds_picture.py
+	$(PYTHON_EXE) flow/common/gds_picture.py $(TOP_BUILD)/final.gds $@ 600 883
 
 top-cts: $(TOP_BUILD)/5_2_repair.odb
 top-grt: $(TOP_BUILD)/6_grt.odb
