@@ -64,13 +64,26 @@ set_output_delay {*}$apb_outside -max 4000 $apb_outputs
 set_output_delay {*}$apb_outside -min 0 $apb_outputs
 
 # Scan ports
-# This mode holds scan_en low, so scan_in reaches no capturing flop. The chain ends still drive
-# scan_out, which get the core ports' budget. The pclk chain's end is bounded by the clock
-# crossing below.
-set_input_delay {*}$outside -max 500 [get_ports {scan_in[*]}]
-set_input_delay {*}$outside -min 0 [get_ports {scan_in[*]}]
-set_output_delay {*}$outside -max 500 [get_ports {scan_out[*]}]
-set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
+# This mode holds scan_en low, so scan_in reaches no capturing flop, but the scan flops' SI
+# pins are still timed. The chain ends still drive scan_out, which get the core ports' budget.
+# Chains 0 to 39 shift on clk and chain 40 on pclk, so each chain's ports count from its own
+# clock's registers: counted from clk's, the input of the pclk chain met the 1,111 ps bound of
+# the crossing below only after the clk tree's latency at the reference register (754 ps at
+# SS), and missed it by 322 ps (run top-route-17).
+set clk_scan_in {}
+set clk_scan_out {}
+for {set chain 0} {$chain < 40} {incr chain} {
+  lappend clk_scan_in "scan_in\[$chain\]"
+  lappend clk_scan_out "scan_out\[$chain\]"
+}
+set_input_delay {*}$outside -max 500 [get_ports $clk_scan_in]
+set_input_delay {*}$outside -min 0 [get_ports $clk_scan_in]
+set_output_delay {*}$outside -max 500 [get_ports $clk_scan_out]
+set_output_delay {*}$outside -min 0 [get_ports $clk_scan_out]
+set_input_delay {*}$apb_outside -max 500 [get_ports {scan_in[40]}]
+set_input_delay {*}$apb_outside -min 0 [get_ports {scan_in[40]}]
+set_output_delay {*}$apb_outside -max 500 [get_ports {scan_out[40]}]
+set_output_delay {*}$apb_outside -min 0 [get_ports {scan_out[40]}]
 # No setup check on scan_out in this mode: the interface specification (Scan) defines scan_out
 # only while scan_en is high, and the tester strobes it only in shift, at 100 MHz, where the
 # shift mode times these ports. Hold stays checked.
@@ -89,7 +102,11 @@ set_false_path -hold -from [get_ports presetn]
 # Each crossing is a request and acknowledge handshake whose data is held until the other side
 # has synchronized the request. Bound the held data to one clk period so that it settles before
 # the request leaves its synchronizer, and skip hold, which held data does not need.
+# Data held by the pclk side settles within one clk period, before clk synchronizes the request
 set_max_delay 1111 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
+# Data held by the pclk side needs no hold check in clk
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
+# Data held by the clk side settles within one clk period, before pclk synchronizes the request
 set_max_delay 1111 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
+# Data held by the clk side needs no hold check in pclk
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
