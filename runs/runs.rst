@@ -399,6 +399,16 @@ One row for each run of the flow that decided something, failed ones included. S
      - (none)
      - (not read)
      - :doc:`top_route`
+   * - top-route-17
+     - cobar_cms
+     - first-pass route of two iterations, final, GDS, views, partial sign-off
+     - -322 (sign-off)
+     - (not read)
+     - -2.3 (FF, sign-off)
+     - 0
+     - 9,374 kept
+     - (not read)
+     - :doc:`top_route`
 
 RTL freeze
 ----------

@@ -222,3 +222,120 @@ that could not be shortened without taking its hold slack below 10 ps; the tile'
 of 90.7 ps. The others are AXI inputs into DMA
 registers and crossbar head-tag registers. Run top-route-16, started on top-hold-6, was stopped in its first
 iteration for this change.
+
+First-pass detailed route (top-route-17)
+----------------------------------------
+
+.. image:: top_route17.png
+   :width: 300
+
+Run top-route-17 (``make top-route TOP_ROUTE_ITERATIONS=1 TOP_ROUTE_KEEP_MARKERS=1``, 12 threads, on the
+``6_1_hold.odb`` of top-hold-7, flow of commit ``87fcd20``) ran from 21:51 to 23:28. The setting is the router's last
+iteration counted from 0, so it ran two iterations: 28,355 violations after the first (41.3 minutes, peak 28.0 GB)
+and 9,374 after the second, 97.5 minutes in all. The markers stayed in ``7_route.odb`` and
+``reports/route_drc.rpt``; ``make top-final``, ``make top-gds`` and ``make top-views`` then ran on it (fill 20 s,
+extraction 65 s, the final stage 3.2 minutes). The picture shows M3 (blue), M4 (green), M5 (orange) and M6 (red) of
+``final.gds`` with the tiles' layouts merged, drawn by ``flow/common/gds_picture.py``.
+
+Markers after the second iteration, from the router's log (rows of 50 or more):
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - layer
+     - markers
+     - after the first iteration
+   * - Rect Only
+     - M6
+     - 3,416
+     - 3,408
+   * - end-of-line keep-out
+     - M2
+     - 1,482
+     - 7,608
+   * - short
+     - M7
+     - 872
+     - 993
+   * - cut short
+     - V6
+     - 852
+     - 854
+   * - metal spacing
+     - M3
+     - 512
+     - 1,659
+   * - metal spacing
+     - M6
+     - 324
+     - 381
+   * - end of line
+     - M2
+     - 278
+     - 1,154
+   * - end-of-line keep-out
+     - M4
+     - 233
+     - 515
+   * - short
+     - M2
+     - 189
+     - 1,442
+
+Where the markers lie was read from ``route_drc.rpt`` by a short script outside the repository. Every Rect Only
+marker on M6, every M7 short, every V6 cut short and 319 of the 324 M6 spacing markers are on the nets between an
+L1 macro and its tile (``u_l1_ramK.wdata``, ``macro_rdata``, ``addr``, ``ce``); the M7 and V6 shorts are those nets
+against the VDD and VSS straps on M7. They lie in six of the eight collar gaps: none beside ``u_tile1`` and
+``u_tile5``. The tile's L1 pins sit on its west edge on M4 and M6 (145 on M6), on the tile's own tracks, and the top
+placed the tiles on a 2.16 um grid in y. Both levels start their tracks from the same offsets, so a tile's M6 pins
+lie on the top's M6 tracks (0.064 um pitch) only where its y is a multiple of 0.064 um: 138.24 um is (``u_tile1``,
+``u_tile5``), and 28.08, 248.40 and 358.56 um are not. The router reached the off-track pins with jogs that break
+the M6 rectangle rule, and climbed to M7 among the straps. These markers did not fall from the first iteration to the
+second, while the others fell by two thirds. A check written since (``flow/top/pin_tracks.tcl``) counts 914 tile
+pins off the top's tracks on this floorplan: the 145 M6 pins of each of the six tiles, and 11 M3 pins (scan and reset)
+of each east tile, which the mirroring puts half a track off. Commit ``6064137`` puts the tiles on a 0.192 um grid in
+y and shifts the east tiles 18 nm toward the spine; the floorplan stops on any pin off the tracks.
+
+Sign-off on the first pass
+--------------------------
+
+Four partial ``signoff run signoff/cobar_cms.toml --only ...`` runs, side by side in their own folders, read this
+route's final database, GDS, netlists and views:
+
+* logic (``size,equiv,rtl,structure,crossings,levels``): size passes (37,379 synthesized cells); equiv, rtl,
+  structure and crossings cannot run, because Yosys refuses the final netlist: ``root_delay_09390`` is both a cell
+  and a net. The tree's tap chains and root delay buffers gave each cell and the net it drives one name (151 such
+  pairs, ``tile_clock_*``, ``sram_clock_*``, ``root_delay_*``), which is no legal Verilog. Commit ``ee34ce2`` names
+  the nets apart. levels fails only on the pending row ``cobar_cms:levels``, which no longer holds: the tile's
+  whole run passed (tile-route-3).
+* timing (``corners,parasitics,slack,clocks,electrical,sdc,constrained,exceptions``): parasitics fails on the same
+  151 clock nets, which the SPEF's name map lost, so every figure that crosses them is off. Setup at SS is -322 ps
+  on ``scan_in[40]`` into ``u_apb.slverr_q``'s scan input: the functional constraints counted all scan inputs from
+  clk's registers, so the pclk chain's input reached the 1,111 ps bound of the clk-to-pclk crossing only after the
+  clk tree's 754 ps; the constraints now count chain 40 from pclk (``constraints/cobar_cms.func.sdc``). The next
+  setup misses are bank 7's first macro (-116.8 ps, its clock tap without parasitics) and ``core7_req_addr[8]`` into
+  ``u_tile7``. Hold is -77.4 ps at SS and -2.3 ps at FF, on bank read data behind the same taps. Slew at SS is over
+  the 320 ps limit on 964 pins (worst 500 ps), at TT on 64 and at FF on 30. clocks fails on port skew at SS
+  (64.7 ps against 55.6 ps, 144 of 1,029 port registers) and on clock slew at TT (166.6 ps against 60 ps on 54
+  register clock pins); exceptions finds no reason for 2 of 21 exceptions (the pclk-to-clk pair), which now have a
+  comment each; corners, sdc and constrained pass. A second run of slack, sdc, constrained and exceptions with the
+  new scan constraints on the same layout no longer shows the ``scan_in[40]`` miss: setup at SS is -116.8 ps, and
+  29 of 36 slack items pass against 28.
+* layout (``placement,macros,grid,routing,antenna,power,ir``): placement and grid pass; power and ir cannot run on
+  the same netlist.
+* The decks (drc, lvs) were not run: the route is not clean.
+
+The project's own scripts on the same run (``SIGNOFF_TOP`` set to the timing or layout run's folder):
+
+* ``make check-layout-targets`` passes: SLVT share 0% in the tile and one cell of 56,893 at the top, tile
+  utilization 53.19%, channels 10.37 um from tile to spine and 10.80 um from tile to tile.
+* ``make check-flat-timing`` ran the top with its eight tiles, each with the tile's sign-off parasitics, and fails with
+  five misses: 3,159 drivers without parasitics and 151 with part of them; setup -179.7 ps at SS (``scan_in[13]``
+  into a scan input in ``u_tile3``, then ``core7_req_addr[8]`` into ``u_tile7`` at -147.4 ps); hold -79.5 ps at SS
+  and -9.1 ps at FF, -7.2 ps the worst across a tile boundary (``core5_req_addr[26]`` into ``u_tile5``). FF setup
+  is +56.4 ps.
+* ``make check-scan-top`` cannot run: Verilator stops on the same name clash (``wire sram_clock_2_4``).
+* ``make check-ir-placements`` has no IR report of the top to read.
+
+None of this is a sign-off of the top.
