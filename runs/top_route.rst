@@ -316,7 +316,10 @@ route's final database, GDS, netlists and views:
   clk tree's 754 ps; the constraints now count chain 40 from pclk (``constraints/cobar_cms.func.sdc``). The next
   setup misses are bank 7's first macro (-116.8 ps, its clock tap without parasitics) and ``core7_req_addr[8]`` into
   ``u_tile7``. Hold is -77.4 ps at SS and -2.3 ps at FF, on bank read data behind the same taps. Slew at SS is over
-  the 320 ps limit on 964 pins (worst 500 ps), at TT on 64 and at FF on 30. clocks fails on port skew at SS
+  the 320 ps limit on 964 pins (worst 500 ps), at TT on 64 and at FF on 30. The misses were there at global route
+  already: ``grt_electrical_before.rpt`` of top-grt-13 lists 316 slew misses at SS, worst 469.7 ps, after
+  ``repair_design`` with 20% margins on placement parasitics, and the stage does not stop on them as the tile's
+  routed-guide check does. clocks fails on port skew at SS
   (64.7 ps against 55.6 ps, 144 of 1,029 port registers) and on clock slew at TT (166.6 ps against 60 ps on 54
   register clock pins); exceptions finds no reason for 2 of 21 exceptions (the pclk-to-clk pair), which now have a
   comment each; corners, sdc and constrained pass. A second run of slack, sdc, constrained and exceptions with the
