@@ -324,7 +324,9 @@ route's final database, GDS, netlists and views:
   register clock pins); exceptions finds no reason for 2 of 21 exceptions (the pclk-to-clk pair), which now have a
   comment each; corners, sdc and constrained pass. A second run of slack, sdc, constrained and exceptions with the
   new scan constraints on the same layout no longer shows the ``scan_in[40]`` miss: setup at SS is -116.8 ps, and
-  29 of 36 slack items pass against 28.
+  29 of 36 slack items pass against 28; sdc (21 of 21), constrained and exceptions pass there, but the per-exception
+  comments were written into the constraints file while that run's audit (43 minutes) was under way, so which text
+  its reason check read is not known.
 * layout (``placement,macros,grid,routing,antenna,power,ir``): placement and grid pass; power and ir cannot run on
   the same netlist.
 * The decks (drc, lvs) were not run: the route is not clean.
