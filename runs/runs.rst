@@ -409,6 +409,56 @@ One row for each run of the flow that decided something, failed ones included. S
      - 9,374 kept
      - (not read)
      - :doc:`top_route`
+   * - top-place-10
+     - cobar_cms
+     - trial: detailed placement with every tile pin on the top's tracks
+     - +10.2
+     - 0
+     - (not read)
+     - (none)
+     - (none)
+     - (not read)
+     - :doc:`top_route`
+   * - top-cts-12
+     - cobar_cms
+     - trial: clock tree, repair
+     - -6.0
+     - -8.3
+     - -32.6 (FF)
+     - (none)
+     - (none)
+     - (not read)
+     - :doc:`top_route`
+   * - top-grt-14
+     - cobar_cms
+     - trial: global route, setup repair
+     - -10.3
+     - -10.3
+     - -108.1 (FF)
+     - 0
+     - (none)
+     - (not read)
+     - :doc:`top_route`
+   * - top-hold-8
+     - cobar_cms
+     - trial: hold ECO with setup recovery
+     - -23.4
+     - -479.0
+     - -34.4 (FF)
+     - 0
+     - (none)
+     - (not read)
+     - :doc:`top_route`
+   * - top-route-18
+     - cobar_cms
+     - trial: first route iteration only
+     - (not read)
+     - (not read)
+     - (not read)
+     - 0
+     - 23,249 after the first iteration
+     - (not read)
+     - :doc:`top_route`
 
 RTL freeze
 ----------

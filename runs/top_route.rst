@@ -344,3 +344,27 @@ The project's own scripts on the same run (``SIGNOFF_TOP`` set to the timing or 
 * ``make check-ir-placements`` has no IR report of the top to read.
 
 None of this is a sign-off of the top.
+
+Next floorplan, first route iteration (trial)
+---------------------------------------------
+
+The next build of the top ran in a scratch folder with the flow of commits ``ee34ce2`` and ``6064137`` and the scan
+constraints of ``4fc7875`` (whose per-exception comments came after its placement), to its first route iteration
+(runs top-place-10, top-cts-12, top-grt-14, top-hold-8 and top-route-18; ``make top-route TOP_ROUTE_ITERATIONS=0
+TOP_ROUTE_KEEP_MARKERS=1``, 12 threads, beside the partial sign-off runs above). Every tile pin lies on the top's
+tracks (``pin_tracks``, 0 of 937 off in each tile).
+
+* top-place-10: +10.2 ps with ideal clocks.
+* top-cts-12: after the tree and repair, setup -6.0 ps at SS, hold -28.4 ps at SS and -32.6 ps at FF on 26
+  endpoints (top-cts-11: -2.6, -39.0 and -38.5 on 41).
+* top-grt-14: setup -10.3 ps at SS, hold -103.3 ps at SS and -108.1 ps at FF on 839 endpoints.
+* top-hold-8: 2,228 delay cells and 12 swaps; setup -23.4 ps at SS on 67 endpoints (TNS -479.0 ps), hold +11.2 ps at
+  SS and -34.4 ps at FF on 80 endpoints, 87 of them without a branch that has room.
+* top-route-18: 23,249 markers after the first iteration (39.4 minutes, peak 27.9 GB), against 28,355 in top-route-17.
+  Rect Only on M6 went from 3,408 to 0, V6 shorts from 854 to 3, M7 shorts from 993 to 83 and M6 spacing from 381 to
+  62; the end-of-line keep-out on M2 (7,809), the M2 and M3 spacing and the shorts on M2 to M5 are as before, and
+  fell by two thirds in the second iteration of top-route-17.
+
+Hold after the ECO is worse on this floorplan than in top-hold-7, with more endpoints that no branch has room for;
+those are the AXI and core-port paths whose setup and hold windows overlap. This trial is not a build of the
+repository's state and no layout of it is kept.
