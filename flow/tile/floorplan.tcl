@@ -38,7 +38,7 @@ set placed_area [expr {$scan_area * (1.0 + $growth_allowance)}]
 set tap_area [expr {0.108 * 0.27}]
 set first_height [expr {sqrt($placed_area / $target_utilization * $aspect_ratio)}]
 set best {}
-for {set step -4} {$step <= 4} {incr step} {
+for {set step -3} {$step <= 3} {incr step} {
   set die_height [expr {$height_step * (round($first_height / $height_step) + $step)}]
   foreach width_steps [list [expr {floor($die_height / $aspect_ratio / $width_step)}] [expr {ceil($die_height / $aspect_ratio / $width_step)}]] {
     set die_width [expr {$width_step * $width_steps}]
@@ -59,6 +59,9 @@ set width [format %.3f $width]
 set height [format %.3f $height]
 puts [format "Outline: %s um wide, %s um tall, %.3f to 1, %.0f um2 expected in cells, %.1f%% expected utilization" \
   $width $height [expr {$height / $width}] $expected_cells [expr {100.0 * $utilization}]]
+set_m6_pattern $height
+puts [format "M6 bands from %.2f um in each %.2f um, straps from %.2f um above the core's edge" \
+  $m6_reserved_offset $m6_period [dict get $m6_strap offset]]
 
 # Make rows over the core
 initialize_floorplan -die_area "0 0 $width $height" \

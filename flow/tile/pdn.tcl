@@ -6,6 +6,7 @@ source flow/tile/settings.tcl
 open_checkpoint $build_dir/floorplan.odb SS
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
+set_m6_pattern [expr {[[$block getDieArea] dy] / double($dbu)}]
 
 # Connect supplies
 add_global_connection -net VDD -pin_pattern {^VDD$} -power

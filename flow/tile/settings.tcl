@@ -22,9 +22,10 @@ set growth_allowance 0.15
 
 # Width steps of 1.728 um fit the site and the M3, M5 and M7 pitches, so a
 # copy mirrored about the vertical axis stays on every vertical track. Height
-# steps of 2.16 um fit the rows and the M4 pitch.
+# steps of 4.32 um fit the rows, the M4 pitch and half the M6 band period, so
+# the bands below can end on the top edge.
 set width_step 1.728
-set height_step 2.16
+set height_step 4.32
 set core_margin_x 0.432
 set core_margin_y 0.54
 
@@ -34,16 +35,32 @@ set max_routing_layer M6
 set routing_layers {M1 M2 M3 M4 M5 M6}
 
 # M6 bands kept for the top
-# In every 8.64 um of height, the 2.88 um from 4.32 um up are a routing
-# blockage (45 of 135 tracks), so the top can run its buses over the tile.
+# In every 8.64 um of height, 2.88 um are a routing blockage (45 of 135
+# tracks), so the top can run its buses over the tile. The bands are laid
+# from the top edge down, so the last one ends on the edge and the top keeps
+# at least a third of M6. Laid from the bottom edge, they left a 99.36 um
+# tile half a period short of a band, with 31.9% kept (run tile-route-3).
 set m6_period 8.64
-set m6_reserved_offset 4.32
 set m6_reserved_height 2.88
 
 # Power grid
 set rail_width 0.018
 set m5_strap {width 0.12 spacing 0.072 pitch 5.4 offset 0.3}
-set m6_strap {width 0.288 spacing 0.096 pitch 8.64 offset 1.44}
+set m6_strap {width 0.288 spacing 0.096 pitch 8.64}
+
+# Set the band and M6 strap offsets for a die height
+# Each strap pair sits 2.88 um below its band's foot, from the core's edge,
+# as it did when the bands started 4.32 um up. Offsets are worked in nm.
+proc set_m6_pattern {height} {
+  set period [expr {round($::m6_period * 1000)}]
+  set band [expr {round($::m6_reserved_height * 1000)}]
+  set offset [expr {(round($height * 1000) - $band) % $period}]
+  if {$offset + $band > $period} {
+    error "a die $height um tall puts an M6 band across a period boundary"
+  }
+  set ::m6_reserved_offset [expr {$offset / 1000.0}]
+  dict set ::m6_strap offset [expr {(($offset - $band) % $period) / 1000.0}]
+}
 
 # L1 pin band, centred on the tile's height where the macro's pin edge faces it
 set l1_band_height 47.0
