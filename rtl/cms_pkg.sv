@@ -7,9 +7,9 @@ package cms_pkg;
   localparam int NUM_MASTERS = NUM_TILES + 1;
   localparam int DMA_MASTER = NUM_TILES;
 
-  // Write buffer of each tile, set from the first synthesis counts to bring
-  // the placed total of eight tiles and the top nearest 211,000 cells
-  localparam int WB_ENTRIES = 22;
+  // Write buffer of each tile, set from the routed tile's cost of an entry
+  // and the top's count to bring the cluster nearest 211,000 placed cells
+  localparam int WB_ENTRIES = 18;
 
   // Crossbar input buffer depth per master, set by the credit loop
   localparam int XBAR_DEPTH = 6;
