@@ -187,7 +187,11 @@ for {set k 0} {$k < 8} {incr k} {
   set macro_low [dict get $l1_y_of $k]
   lappend excludes -exclude $side:$macro_low-[expr {$macro_low + $l1_height}]
 }
-set_io_pin_constraint -pin_names [get_ports {axi_* apb_* scan_* clk pclk rst_n presetn}] -region bottom:*
+set_io_pin_constraint -pin_names [get_ports {axi_* apb_* scan_* pclk rst_n presetn}] -region bottom:*
+
+# The clock enters under the middle of the spine, where its trunk starts
+set middle_x [expr {$die_width / 2}]
+set_io_pin_constraint -pin_names [get_ports clk] -region bottom:[expr {$middle_x - 2}]-[expr {$middle_x + 2}]
 place_pins -hor_layers M4 -ver_layers M5 {*}$excludes
 
 # Swap flops for scan flops, all but the synchronizers

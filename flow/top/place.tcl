@@ -14,11 +14,38 @@ set block [ord::get_db_block]
 
 # Build buffer trees by gain for the nets of thousands of loads (the synchronized reset, the scan
 # enable), which repair after placement would buffer as one long chain
+# The pass buffers every net by gain, so only the trees of those nets are kept. On the other nets it
+# put in 6,506 buffers where repair after placement needs about 2,300.
+set tree_nets {}
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "SIGNAL" && [$net getITermCount] > 1000} { lappend tree_nets $net }
+}
+puts "place: buffer trees for [lmap net $tree_nets { $net getName }]"
 repair_design -pre_placement
+set kept {}
+set queue $tree_nets
+while {[llength $queue]} {
+  set queue [lassign $queue net]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {![string match gain* [$inst getName]] || [dict exists $kept [$inst getName]]} continue
+    dict set kept [$inst getName] 1
+    lappend queue [[$inst findITerm Y] getNet]
+  }
+}
+set removed {}
+foreach inst [$block getInsts] {
+  if {[string match gain* [$inst getName]] && ![dict exists $kept [$inst getName]]} { lappend removed [$inst getName] }
+}
+if {[llength $removed]} {
+  remove_buffers {*}$removed
+}
+puts "place: kept [dict size $kept] tree buffers, removed [llength $removed]"
 report_stage_time buffer_trees $start
 
 # Global placement
-global_placement -density 0.6 -pad_left 1 -pad_right 1
+global_placement -density $place_density -pad_left 1 -pad_right 1
 report_stage_time global_place $start
 
 # Sort the scan flops by the clock that reaches them
@@ -90,7 +117,8 @@ if {$slvt > $slvt_limit} {
 restrict_to_primary_vt
 report_stage_time repair_timing $start
 
-# Legalize
+# Legalize with the padding that global placement assumed
+set_placement_padding -global -left 1 -right 1
 detailed_placement
 report_stage_time detailed_place $start
 

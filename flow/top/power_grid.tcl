@@ -29,7 +29,10 @@ add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 
 # M7 straps drop onto the tiles' M6 pins and the M6 straps of the spine
-add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.32 -pitch 5.4 -offset 1.0
+# At a 5.4 um pitch the pairs took about a third of M7, which the top's signals need, while
+# the floorplan estimate read 0.95% of drop against the top's 2.0% (run top-place-2). At
+# 10.8 um each tile still gets six pairs across its width.
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.32 -pitch 10.8 -offset 1.0
 
 # Wide M8 and M9 carry power only. The layers take straps of 2 um at most, so each rail's strap
 # is a group of them. Each bump column has a VDD group to the west of its centre and a VSS group

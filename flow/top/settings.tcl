@@ -30,7 +30,11 @@ set tile_lef $tile_dir/cms_tile.lef
 set edge_margin 1.08
 set collar_gap 10.0
 set channel_max 12.0
-set logic_column 32.4
+# The logic column holds the bank controllers, the crossbar and the barrier unit. At 32.4 um it
+# held them at 61.2% standard-cell utilization, and the first detailed route iteration left
+# 23,249 markers, most of them M2 end-of-line and M2 to M5 spacing and shorts between the
+# cells (runs top-grt-13 and top-route-18).
+set logic_column 46.656
 set south_strip 27.0
 set bank_gap 4.32
 set macro_halo 1.08
@@ -45,6 +49,9 @@ set y_step 2.16
 # had their M6 pins between the top's M6 tracks, and the router could not reach them cleanly
 # (run top-route-17).
 set tile_y_step 0.192
+
+# Placement density of the top's own cells, with a site of padding on either side of each
+set place_density 0.5
 
 # Routing
 set min_routing_layer M2
