@@ -16,6 +16,13 @@ set clock_root_buffer BUFx12_ASAP7_75t_R
 set macro_tap_buffer BUFx4_ASAP7_75t_R
 set chain_buffer BUFx2_ASAP7_75t_R
 
+# Spine trunk: repeaters from the clock port up the middle of the spine, one every this many um
+# A stage's delay at SS is mostly the repeater's own, so long stages are faster per um: at 60 um
+# with BUFx12 the far tiles' pins came at about 500 ps, and the top's registers had to wait for them
+# behind seven root buffers (783 ps, trial on the floorplan of this commit).
+set trunk_buffer BUFx16f_ASAP7_75t_R
+set trunk_spacing 120
+
 # A bank macro taps a tree net at most this far away, in um, through at most this many delay buffers
 set tap_reach 40
 set chain_limit 16
@@ -27,7 +34,10 @@ set tap_tolerance 15
 # A tap chain has a buffer at least every this many um, and the tree roots get
 # at most this many delay buffers to let the far tiles be clocked early enough
 set chain_span 50
-set root_delay_limit 8
+set root_delay_limit 12
+
+# Sizes that a tap's last buffer may take to trim its delay
+set tap_sizes {BUFx4_ASAP7_75t_R BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx5_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx10_ASAP7_75t_R BUFx12_ASAP7_75t_R}
 
 # SRAM clock taps, in ps before the registers that launch the macro's inputs
 set sram_clock_lead 50
@@ -78,6 +88,7 @@ proc open_top_corners {odb} {
     }
   }
   read_db $odb
+  set_placement_padding -global -left 1 -right 1
   puts "Opened $odb at [join $repair_corners {, }], tile views from $tile_dir"
 }
 
@@ -107,6 +118,11 @@ proc write_flow_sdc {source target} {
   puts $channel "# at the APB outputs."
   puts $channel "set_false_path -from \[get_ports {scan_en scan_mode scan_in*}\] -to \[get_clocks pclk\]"
   puts $channel "set_false_path -from \[get_ports {scan_en scan_mode}\] -to \[all_outputs\]"
+  puts $channel ""
+  puts $channel "# Clock slew"
+  puts $channel "# Sign-off holds clock pins to 60 ps at TT, about 90 ps at SS. The tree and its repair"
+  puts $channel "# see only SS and FF."
+  puts $channel "set_max_transition 90 -clock_path \[all_clocks\]"
   close $channel
 }
 

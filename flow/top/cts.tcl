@@ -217,6 +217,40 @@ proc correct_taps {names} {
   }
 }
 
+# Size each tap's last buffer to bring it within 10 ps of its targets
+# A chain buffer moves a tile's clock pin by about 40 ps at SS, so the chain
+# length alone leaves up to half that. The last buffer's size moves it by a
+# few ps either way.
+proc tune_taps {names} {
+  set block [ord::get_db_block]
+  foreach name $names {
+    lassign [dict get $::taps $name] prefix net count cells
+    set targets [dict get $::targets $name]
+    set last [lindex $cells end]
+    set error 0
+    foreach corner $::repair_corners target $targets {
+      set error [expr {max($error, abs([pin_clock_arrival $name/clk $corner] - $target))}]
+    }
+    if {$error <= 10} continue
+    set best_error 1e9
+    set best_master [[$last getMaster] getName]
+    # Swapping one cell leaves every wire as it was, so the timer updates
+    # incrementally without a new estimate of the parasitics.
+    foreach master $::tap_sizes {
+      $last swapMaster [[ord::get_db] findMaster $master]
+      set error 0
+      foreach corner $::repair_corners target $targets {
+        set error [expr {max($error, abs([pin_clock_arrival $name/clk $corner] - $target))}]
+      }
+      if {$error < $best_error} { set best_error $error; set best_master $master }
+      if {$error <= 3} break
+    }
+    $last swapMaster [[ord::get_db] findMaster $best_master]
+    puts [format "cts: %s tap buffer %s, within %.1f ps of its targets" $name $best_master $best_error]
+  }
+  estimate_parasitics -placement
+}
+
 # Starting delays, wire included, from the first taps of this floorplan
 # About 37 ps a chain buffer and 75 ps for the tap at SS.
 set tap_delays {75 55}
@@ -240,6 +274,40 @@ while 1 {
 set root_pins [lmap iterm $loads { format %s/%s [[$iterm getInst] getName] [[$iterm getMTerm] getName] }]
 puts "cts: trunk [lmap net $trunk { $net getName }], roots $root_pins"
 
+# Build the spine trunk
+# Repeaters at a set spacing carry clk from its port, under the middle of the
+# spine, up to the last row of tiles, and each tile branches off the trunk node
+# that suits it best. Hung on the register tree's own trunk at the south edge,
+# the far tiles came 85 to 95 ps late through the shortest chains (runs
+# top-cts-6 and top-cts-9).
+set port_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
+set trunk_x [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
+set trunk_low [$port_box yMax]
+set trunk_high 0
+foreach tile $tiles {
+  lassign [[[$block findInst $tile] findITerm clk] getAvgXY] ok x y
+  set trunk_high [expr {max($trunk_high, $y)}]
+}
+set dbu [$block getDbUnitsPerMicron]
+set trunk_steps [expr {int(ceil(($trunk_high - $trunk_low) / ($trunk_spacing * $dbu)))}]
+set trunk_master [[ord::get_db] findMaster $trunk_buffer]
+set spine_trunk [list [$block findNet clk]]
+for {set step 0} {$step <= $trunk_steps} {incr step} {
+  set y [expr {$trunk_low + round($step * double($trunk_high - $trunk_low) / $trunk_steps)}]
+  set cell [odb::dbInst_create $block $trunk_master spine_trunk_$step]
+  $cell setLocation [expr {$trunk_x - [$trunk_master getWidth] / 2}] [expr {max($trunk_low, $y - [$trunk_master getHeight] / 2)}]
+  $cell setPlacementStatus PLACED
+  [$cell findITerm A] connect [lindex $spine_trunk end]
+  set net [odb::dbNet_create $block spine_trunk_net_$step]
+  $net setSigType CLOCK
+  [$cell findITerm Y] connect $net
+  lappend spine_trunk $net
+}
+global_connect
+estimate_parasitics -placement
+puts [format "cts: spine trunk of %d %s from %.1f to %.1f um at x %.1f um" [expr {$trunk_steps + 1}] $trunk_buffer \
+  [expr {$trunk_low / double($dbu)}] [expr {$trunk_high / double($dbu)}] [expr {$trunk_x / double($dbu)}]]
+
 # Lateness of the latest tile against its target at SS, in ps
 proc tile_lateness {} {
   set late -1e9
@@ -249,7 +317,7 @@ proc tile_lateness {} {
   return $late
 }
 
-# Hang each tile on the trunk
+# Hang each tile on the spine trunk
 # A tile's registers sit one tile latency behind its clock pin, so the pin
 # must be clocked about that much before the top's registers. Only the trunk
 # is that early, and a chain spans the way to each tile. The chain uses BUFx12
@@ -262,13 +330,13 @@ foreach corner $repair_corners {
 }
 puts "cts: top register mean [dict get $register_means SS] ps SS, [dict get $register_means FF] ps FF"
 set sources {}
-foreach net $trunk { source_times $net }
+foreach net $spine_trunk { source_times $net }
 foreach tile $tiles {
   set target [lmap corner $repair_corners { expr {[dict get $register_means $corner] - [tile_latency $corner]} }]
   dict set targets $tile $target
   set iterm [[$block findInst $tile] findITerm clk]
   lassign [$iterm getAvgXY] ok x y
-  set nets [lmap net $trunk { list $net [net_distance $net $x $y] }]
+  set nets [lmap net [lrange $spine_trunk 1 end] { list $net [net_distance $net $x $y] }]
   lassign [choose_tap $nets $target] net count error minimum
   puts [format "cts: %s target %.1f / %.1f ps from %s through %d buffers, predicted off by %.1f ps" \
     $tile {*}$target [$net getName] $count $error]
@@ -280,29 +348,21 @@ global_connect
 estimate_parasitics -placement
 correct_taps $tiles
 
-# Delay the tree roots where the far tiles cannot be clocked early enough
-# The tiles far from the trunk arrive late even through the shortest chain,
-# so buffers go in front of both tree roots and the tiles are corrected again.
-# One buffer is measured first and the count is the latest tile's lateness
-# over that delay. The later buffers add less than the first, so the latest
-# tile can stay late.
+# Delay the tree roots until the latest tile is on time
+# The far tiles arrive late even through their shortest chains, so buffers go
+# in front of both tree roots, one at a time, until the latest tile is at most
+# 5 ps late. Each buffer adds less than the one before, so the count is found
+# by measuring. The other tiles' chains are then lengthened to match.
 set root_buffers 0
 set late [tile_lateness]
 puts [format "cts: latest tile %.1f ps late at SS" $late]
-if {$late > 10} {
+lassign [split [lindex $root_pins 0] /] root_inst
+set location [lmap value [lrange [[[$block findInst $root_inst] findITerm A] getAvgXY] 1 2] { expr {$value / 1000.0} }]
+while {$late > 5 && $root_buffers < $root_delay_limit} {
   set before [lmap corner $repair_corners { pin_clock_arrival [lindex $root_pins 0] $corner }]
-  lassign [split [lindex $root_pins 0] /] root_inst
-  set location [lmap value [lrange [[[$block findInst $root_inst] findITerm A] getAvgXY] 1 2] { expr {$value / 1000.0} }]
   insert_buffer -buffer_cell $macro_tap_buffer -load_pins $root_pins -location $location \
-    -buffer_name root_delay_0 -net_name root_delay_net_0
-  estimate_parasitics -placement
-  set step [expr {[pin_clock_arrival [lindex $root_pins 0] SS] - [lindex $before 0]}]
-  set wanted [expr {min($root_delay_limit, max(1, round($late / $step)))}]
-  puts [format "cts: one root buffer adds %.1f ps at SS, %d wanted" $step $wanted]
-  for {set root_buffers 1} {$root_buffers < $wanted} {incr root_buffers} {
-    insert_buffer -buffer_cell $macro_tap_buffer -load_pins $root_pins -location $location \
-      -buffer_name root_delay_$root_buffers -net_name root_delay_net_$root_buffers
-  }
+    -buffer_name root_delay_$root_buffers -net_name root_delay_net_$root_buffers
+  incr root_buffers
   estimate_parasitics -placement
   set after [lmap corner $repair_corners { pin_clock_arrival [lindex $root_pins 0] $corner }]
   foreach corner $repair_corners shift [lmap old $before new $after { expr {$new - $old} }] {
@@ -311,10 +371,14 @@ if {$late > 10} {
   foreach tile $tiles {
     dict set targets $tile [lmap corner $repair_corners { expr {[dict get $register_means $corner] - [tile_latency $corner]} }]
   }
-  puts [format "cts: %d root buffers, top register mean now %.1f / %.1f ps" $root_buffers \
-    [dict get $register_means SS] [dict get $register_means FF]]
+  set late [tile_lateness]
+  puts [format "cts: %d root buffers, top register mean %.1f / %.1f ps, latest tile %.1f ps late at SS" $root_buffers \
+    [dict get $register_means SS] [dict get $register_means FF] $late]
+}
+if {$root_buffers} {
   correct_taps $tiles
 }
+tune_taps $tiles
 foreach tile $tiles {
   set offsets [lmap corner $repair_corners target [dict get $targets $tile] {
     format %.1f [expr {$target - [pin_clock_arrival $tile/clk $corner]}]
@@ -382,6 +446,7 @@ foreach inst $sram_pins {
 global_connect
 estimate_parasitics -placement
 correct_taps [lmap inst $sram_pins { $inst getName }]
+tune_taps [lmap inst $sram_pins { $inst getName }]
 
 set tap_report [open $report_dir/cts_taps.rpt w]
 puts $tap_report [format "%-36s %-40s %6s %8s %8s %8s %8s" macro tree_net chain SS_target SS_pin FF_target FF_pin]
@@ -440,8 +505,8 @@ dict for {class corners} $rows {
 set buffers 0
 foreach inst [$block getInsts] {
   if {![string match BUF* [[$inst getMaster] getName]]} continue
-  set output [sta::find_pin [$inst getName]/Y]
-  if {$output ne "NULL" && [sta::is_clock $output]} { incr buffers }
+  set output [[$inst findITerm Y] getNet]
+  if {$output ne "NULL" && [$output getSigType] eq "CLOCK"} { incr buffers }
 }
 foreach corner $repair_corners {
   puts $channel [format "gate_lead_%s_ps %.1f" $corner \
@@ -452,8 +517,35 @@ puts $channel "tile_delay_buffers $tile_buffers"
 puts $channel "root_delay_buffers $root_buffers"
 puts $channel "sram_tap_buffers $tap_cells"
 close $channel
-report_clock_skew -setup > $report_dir/cts_skew.rpt
-report_clock_skew -hold >> $report_dir/cts_skew.rpt
+
+# Report the spread of each sink group
+# A tile's registers are counted at its clock pin plus the tile's own
+# latency. report_clock_skew takes the tile's clock pin for its registers,
+# one tile latency early.
+set channel [open $report_dir/cts_skew.rpt w]
+puts $channel [format "%-16s %-6s %6s %9s %9s %9s %9s" group corner sinks min_ps mean_ps max_ps spread_ps]
+foreach corner $repair_corners {
+  set groups {}
+  foreach sink $sink_pins {
+    lassign $sink inst pin
+    dict lappend groups top_registers [pin_clock_arrival $pin $corner]
+  }
+  foreach tile $tiles {
+    dict lappend groups tile_registers [expr {[pin_clock_arrival $tile/clk $corner] + [tile_latency $corner]}]
+  }
+  foreach inst $sram_pins {
+    set group [expr {[string match u_l1_ram* [$inst getName]] ? "l1_macros" : "bank_macros"}]
+    dict lappend groups $group [pin_clock_arrival [$inst getName]/clk $corner]
+  }
+  dict set groups all_registers [concat [dict get $groups top_registers] [dict get $groups tile_registers]]
+  dict for {group times} $groups {
+    set low [tcl::mathfunc::min {*}$times]
+    set high [tcl::mathfunc::max {*}$times]
+    puts $channel [format "%-16s %-6s %6d %9.1f %9.1f %9.1f %9.1f" $group $corner [llength $times] \
+      $low [expr {[tcl::mathop::+ {*}$times] / [llength $times]}] $high [expr {$high - $low}]]
+  }
+}
+close $channel
 
 # Report slack with the port budgets still ideal
 report_stage_paths cts
