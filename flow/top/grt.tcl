@@ -35,9 +35,10 @@ read_flow_sdc
 
 # Repair slew, capacitance and fanout ahead of the route
 # Placement estimates miss the detours of the routes, so the margins cover the
-# step to routed wires. This runs on placement parasitics: repair_design on
-# global-route parasitics reroutes each net that it touches, which took more
-# than 25 minutes without a first result on this top (run top-grt-9).
+# step to routed wires. The first repair round below repairs again on the
+# global routes, as the tile does: on placement parasitics alone, 316 pins were
+# over the slew limit at SS at global route (run top-grt-13) and 964 after the
+# detailed route (run top-route-17).
 estimate_parasitics -placement
 set cells_before {}
 foreach inst [$block getInsts] {
@@ -86,6 +87,10 @@ while {[corner_slack SS max] < 0 || $round == 0} {
     dict set cells_before [$inst getName] [[$inst getMaster] getName]
   }
   global_route -start_incremental
+  if {$round == 1} {
+    repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+    report_stage_time repair_design_routed $start
+  }
   allow_vt {L}
   repair_timing -setup -setup_margin $setup_margin -repair_tns 0 -max_passes 200
   if {[corner_slack SS max] < 0} {

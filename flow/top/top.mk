@@ -14,7 +14,7 @@ TOP_OPENROAD = $(TOP_ENV) openroad -no_init -no_splash -exit
 
 .PHONY: top-synth top-floorplan top-ir top-place top-picture top-check top-check-bad top-early FORCE
 .PHONY: top-pin-tracks top-pin-tracks-bad
-.PHONY: top-cts top-grt top-hold top-route top-final top-gds top-views top-final-picture top-signoff
+.PHONY: top-cts top-grt top-hold top-grt-check top-route top-final top-gds top-views top-final-picture top-signoff
 
 # Stamp a stage's inputs by content
 # The stamp is rewritten only when the hashes change, so a stage runs again
@@ -61,6 +61,8 @@ $(TOP_BUILD)/stamps/repair: flow/top/repair.tcl $(TOP_BACKEND) $(TOP_BUILD)/5_1_
 $(TOP_BUILD)/stamps/grt: flow/top/grt.tcl $(TOP_BACKEND) $(TOP_BUILD)/5_2_repair.odb FORCE
 	$(top_stamp)
 $(TOP_BUILD)/stamps/hold_eco: flow/top/hold_eco.tcl flow/top/hold_recover.tcl $(TOP_BACKEND) $(TOP_BUILD)/6_grt.odb FORCE
+	$(top_stamp)
+$(TOP_BUILD)/stamps/grt_check: flow/top/grt_check.tcl $(TOP_BACKEND) $(TOP_BUILD)/6_1_hold.odb FORCE
 	$(top_stamp)
 $(TOP_BUILD)/stamps/route: flow/top/route.tcl $(TOP_BACKEND) $(TOP_BUILD)/6_1_hold.odb FORCE
 	@mkdir -p $(dir $@)
@@ -123,6 +125,14 @@ $(TOP_BUILD)/6_grt.odb: $(TOP_BUILD)/stamps/grt
 $(TOP_BUILD)/6_1_hold.odb: $(TOP_BUILD)/stamps/hold_eco
 	$(TOP_BACKEND_OPENROAD) -log $(TOP_BUILD)/reports/hold_eco.log flow/top/hold_eco.tcl
 
+# Slew, capacitance and fanout on the global routes that detailed routing
+# reads, each corner alone
+$(TOP_BUILD)/reports/grt_electrical.rpt: $(TOP_BUILD)/stamps/grt_check
+	for corner in SS TT FF; do \
+	  CHECK_CORNER=$$corner $(TOP_BACKEND_OPENROAD) -log $(TOP_BUILD)/reports/grt_check_$$corner.log flow/top/grt_check.tcl || exit 1; \
+	done
+	cat $(foreach corner,SS TT FF,$(TOP_BUILD)/reports/grt_electrical_$(corner).rpt) > $@
+
 # Detailed routing is most of the top's run time and nothing else of the flow
 # runs beside it, so it gets 12 threads
 # A first pass may stop the router early and keep its markers, so that the rest
@@ -132,7 +142,7 @@ $(TOP_BUILD)/6_1_hold.odb: $(TOP_BUILD)/stamps/hold_eco
 TOP_ROUTE_THREADS := 12
 TOP_ROUTE_ITERATIONS ?= 64
 TOP_ROUTE_KEEP_MARKERS ?= 0
-$(TOP_BUILD)/7_route.odb: $(TOP_BUILD)/stamps/route
+$(TOP_BUILD)/7_route.odb: $(TOP_BUILD)/stamps/route | $(TOP_BUILD)/reports/grt_electrical.rpt
 	TOP_BUILD=$(TOP_BUILD) TOP_TILE_DIR=$(TOP_TILE_DIR) FLOW_THREADS=$(TOP_ROUTE_THREADS) \
 	  TOP_ROUTE_ITERATIONS=$(TOP_ROUTE_ITERATIONS) TOP_ROUTE_KEEP_MARKERS=$(TOP_ROUTE_KEEP_MARKERS) \
 	  openroad -no_init -no_splash -exit -log $(TOP_BUILD)/reports/route.log flow/top/route.tcl
@@ -177,6 +187,7 @@ $(TOP_BUILD)/reports/final.png: $(TOP_BUILD)/final.gds flow/common/gds_picture.p
 top-cts: $(TOP_BUILD)/5_2_repair.odb
 top-grt: $(TOP_BUILD)/6_grt.odb
 top-hold: $(TOP_BUILD)/6_1_hold.odb
+top-grt-check: $(TOP_BUILD)/reports/grt_electrical.rpt
 top-route: $(TOP_BUILD)/7_route.odb
 top-final: $(TOP_BUILD)/final.odb $(TOP_BUILD)/synth.v
 top-gds: $(TOP_BUILD)/final.gds
