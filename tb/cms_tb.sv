@@ -1776,6 +1776,45 @@ module cms_tb;
     wait_dma(30000);
   endtask
 
+  // BIST with idle ports, its fail map against +bist_expect
+  // Faults are forced into the macro models by tb/cms_bist_fault.sv, which
+  // only the fault runs of scripts/bist_faults.py compile.
+  task automatic test_bist_fault();
+    logic [31:0] expected;
+    logic [31:0] status;
+    logic [31:0] fail_map;
+    int waited;
+    expected = '0;
+    void'($value$plusargs("bist_expect=%h", expected));
+    power_up();
+
+    // Start the BIST
+    $display("bist_fault: start at cycle %0d, BIST_FAIL expected %h", cycle, expected);
+    apb_write(REG_BIST_CMD, 32'h1);
+    bist_closed_from = apb_end_cycle + 3;
+    bist_waiting_reopen = 1'b1;
+
+    // Wait for the end
+    for (int i = 0; i < 300; i++) begin
+      apb_read(REG_BIST_STATUS, status);
+      if (!status[0]) break;
+    end
+    apb_read(REG_BIST_FAIL, fail_map);
+    $display("bist_fault: BIST_STATUS %h BIST_FAIL %h expected %h at cycle %0d", status, fail_map, expected, cycle);
+
+    // Check the status against the expected map
+    if (status[2:0] != {expected != 0, 2'b10}) begin
+      fail($sformatf("BIST_STATUS %h, expected done with fail %0d", status, expected != 0));
+    end
+    if (fail_map != expected) fail($sformatf("BIST_FAIL %h, expected %h", fail_map, expected));
+    waited = 0;
+    while (bist_waiting_reopen && waited < 2000) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (bist_waiting_reopen) fail("ports not reopened after the BIST");
+  endtask
+
   // Flushes: local against broadcast, regions, refill races, window
   // One line of the address-bit checks: way picks address bit 14
   function automatic logic [31:0] bit_line(int set, int way);
@@ -2530,6 +2569,7 @@ module cms_tb;
       "reset_core": test_reset_core();
       "reset_apb": test_reset_apb();
       "bist": test_bist();
+      "bist_fault": test_bist_fault();
       "flush": test_flush();
       "dma": test_dma();
       "random": test_random();
