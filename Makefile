@@ -8,7 +8,7 @@ export FLOW_HOME
 RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/cobar_cms.json"))["files"]))')
 MODELS := rtl/models/fakeram7_64x256.sv rtl/models/fakeram_256x64.sv
 
-.PHONY: ci lint lint-top lock design-tile design-top bench xcheck xcheck-selftest model top-early-synth
+.PHONY: ci lint lint-top lock design-tile design-top bench xcheck xcheck-selftest bist-faults bist-faults-selftest model top-early-synth
 
 # Checks that CI runs on every landing
 ci:
@@ -47,6 +47,16 @@ xcheck:
 
 xcheck-selftest:
 	bash scripts/xcheck.sh --selftest
+
+# BIST runs with faults forced into one L1 and one bank macro model, and the
+# check's bad-input case
+BIST_FAULTS_DIR ?= build/bist_faults
+
+bist-faults:
+	python3 scripts/bist_faults.py --out $(BIST_FAULTS_DIR)/runs
+
+bist-faults-selftest:
+	python3 scripts/bist_faults.py --selftest --out $(BIST_FAULTS_DIR)/selftest
 
 # Protocol models, outside CI
 model:
