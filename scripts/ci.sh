@@ -39,6 +39,8 @@ declare -A commands=(
   [bench_top]="signoff run signoff/cobar_cms.toml --only lock,design,bench,coverage,mutants --out $out/bench_top"
   [xcheck]="make xcheck"
   [xcheck_selftest]="make xcheck-selftest"
+  [bist_faults]="make bist-faults"
+  [bist_faults_selftest]="make bist-faults-selftest"
   [tile_place]="make tile-place"
   [tile_check]="make tile-check"
   [tile_check_bad]="make tile-check-bad"
@@ -47,13 +49,14 @@ declare -A commands=(
   [top_synth]="make top-synth"
   [top_early]="make top-early-synth"
 )
-order="lock lint lint_top bench_tile bench_top xcheck xcheck_selftest tile_place tile_check tile_check_bad tile_sdc_bad tile_early top_synth top_early"
+order="lock lint lint_top bench_tile bench_top xcheck xcheck_selftest bist_faults bist_faults_selftest tile_place tile_check tile_check_bad tile_sdc_bad tile_early top_synth top_early"
 
 # Run the independent groups side by side
 chain lock lint lint_top &
 chain bench_tile &
 chain bench_top &
 chain xcheck xcheck_selftest &
+chain bist_faults bist_faults_selftest &
 chain tile_place tile_check tile_check_bad tile_sdc_bad tile_early &
 chain top_synth top_early &
 wait
