@@ -181,15 +181,14 @@ def simulate(run, out, timeout):
         problems.append("BIST never read the faulty words")
     run["problems"] = problems
     run["reads"] = int(reads[0]) if len(reads) == 1 else 0
+    run["status"] = results[0][0] if len(results) == 1 else "-"
+    run["map"] = results[0][1] if len(results) == 1 else "-"
     if problems:
-        run["status"] = run["map"] = "-"
         run["verdict"] = "broken"
         return run
 
     # Judge the BIST result against the expected macro
     status_register, fail_map, expected = (int(value, 16) for value in results[0])
-    run["status"] = f"{status_register:08x}"
-    run["map"] = f"{fail_map:08x}"
     good = expected == run["expected"] and fail_map == expected and (status_register & 7) == (6 if expected else 2)
     if good != (verdicts[0] == "PASS"):
         problems.append(f"bench says {verdicts[0]} against the script's {'pass' if good else 'fail'}")
@@ -256,7 +255,7 @@ def main():
     print()
     broken = [run for run in runs if run["verdict"] == "broken"]
     for run in broken:
-        print(f"BIST_FAULTS ERROR: {run['name']} gave no answer: {'; '.join(run['problems'])} (see {run['log']})")
+        print(f"BIST_FAULTS ERROR: {run['name']} could not be judged: {'; '.join(run['problems'])} (see {run['log']})")
     if broken:
         sys.exit(1)
 
