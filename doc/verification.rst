@@ -231,6 +231,128 @@ Design review findings
      - in-order answers, window errors, port closed behind BARRIER
      - ``test=cases``, ``test=barrier``, ``test=random +seed=1``
 
+BIST fault runs
+---------------
+
+The memory models never fail, so the runs above only see the BIST pass. The fault runs show that it also finds a
+failing macro. Each run forces one fault into the behavioural model of one macro, runs the BIST with the ports idle
+(``test=bist_fault``) and compares ``BIST_STATUS`` and ``BIST_FAIL`` with the expected macro. The faults come from
+``tb/cms_bist_fault.sv``, which binds into both macro models and writes their storage between clock edges. It is
+compiled only for these runs and is not part of the sign-off bench, which never looks inside the design. ``rtl/`` is
+not changed.
+
+Every fault kind is placed in the L1 data macro of tile 5 (``BIST_FAIL`` bit 5) and in macro 1 of bank 6 (bit 21), so
+that neither is the first of its kind. Each of the other 22 macros then gets one stuck-at-1 bit in a run of its own
+(``sweep_l1_K``, ``sweep_bank_B_M``), so that every bit of ``BIST_FAIL`` is seen to belong to its own macro.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - fault
+     - what the model does
+     - runs
+   * - ``sa0``, ``sa1``
+     - one bit of one word stuck at 0 or 1
+     - L1 word 37 bit 201 and word 50 bit 3, bank word 200 bit 63 and word 173 bit 45
+   * - ``alias``
+     - one address reaches another address's word, so the two share one word
+     - L1 address 41 to word 22, bank address 12 to word 131
+   * - ``addr_sa0``, ``addr_sa1``
+     - one address bit stuck, so half the addresses reach the other half's words
+     - L1 address bit 4 stuck at 1, bank address bit 6 stuck at 0
+
+A fault run passes when ``BIST_STATUS`` reads done with fail (0x6) and ``BIST_FAIL`` holds exactly the faulty macro's
+bit. The fault-free run ``clean`` must read done without fail (0x2) and a ``BIST_FAIL`` of 0. The script also fails a run in which the fault
+was placed in no macro or in more than one, or in which the BIST never read a faulty word. The run list is
+``tests/cases/bist_faults.txt``, and the script refuses a line that expects a macro other than its faulty one.
+
+You run them on the RTL with::
+
+    make bist-faults
+
+It builds the bench once in Verilator at -O0 (about 90 s) and runs the 31 runs three at a time (about 2.5 s each),
+about 2 minutes in all. The logs go to ``build/bist_faults`` unless you set ``BIST_FAULTS_DIR``. The results of the
+runs on the two chosen macros, from the run made on commit ``c0e0a75``, are given below. All 22 sweep runs passed in the same run, each with ``BIST_STATUS`` 0x6 and only its own macro's bit
+in ``BIST_FAIL``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 16 30 12 12 12
+
+   * - run
+     - macro
+     - fault
+     - ``BIST_STATUS``
+     - ``BIST_FAIL``
+     - expected
+   * - ``clean``
+     - none
+     - none
+     - 0x2
+     - 0x000000
+     - 0x000000
+   * - ``l1_sa0``
+     - L1 of tile 5
+     - bit 201 of word 37 at 0
+     - 0x6
+     - 0x000020
+     - 0x000020
+   * - ``l1_sa1``
+     - L1 of tile 5
+     - bit 3 of word 50 at 1
+     - 0x6
+     - 0x000020
+     - 0x000020
+   * - ``l1_alias``
+     - L1 of tile 5
+     - address 41 to word 22
+     - 0x6
+     - 0x000020
+     - 0x000020
+   * - ``l1_addr_sa1``
+     - L1 of tile 5
+     - address bit 4 at 1
+     - 0x6
+     - 0x000020
+     - 0x000020
+   * - ``bank_sa0``
+     - bank 6, macro 1
+     - bit 63 of word 200 at 0
+     - 0x6
+     - 0x200000
+     - 0x200000
+   * - ``bank_sa1``
+     - bank 6, macro 1
+     - bit 45 of word 173 at 1
+     - 0x6
+     - 0x200000
+     - 0x200000
+   * - ``bank_alias``
+     - bank 6, macro 1
+     - address 12 to word 131
+     - 0x6
+     - 0x200000
+     - 0x200000
+   * - ``bank_addr_sa0``
+     - bank 6, macro 1
+     - address bit 6 at 0
+     - 0x6
+     - 0x200000
+     - 0x200000
+
+``make bist-faults-selftest`` runs ``tests/cases/bist_faults_bad.txt``, the same faults with wrong expectations (the
+neighbouring L1 macro, the other macro of bank 6, no macro for a present fault, and a macro for the fault-free run). It
+passes only when the check fails every one of them. CI runs both targets.
+
+To run the same list on gate-level netlists, give the top's and the tile's netlist. The script then reads the kit's
+cell models from ``$FLOW_HOME/platforms/asap7/verilog/stdcell`` and models the LVT and SLVT cells by copies of the RVT
+ones::
+
+    python3 scripts/bist_faults.py --netlist build/cobar_cms/final.v --netlist build/cms_tile/final.v
+
+This has not been run yet.
+
 Running the bench
 -----------------
 
@@ -282,7 +404,12 @@ request, and the interface gives the byte enables no meaning without ``xbar_req_
 Two survivors remain: the L1 macro enable of the BIST controller stuck at 0, and the collar of one L1 macro held in its
 functional position. Both leave the L1 macros untested by the BIST, which then reports a pass. The L1 data is
 invalidated at the end of every run and is never visible at the ports, and the memory models do not fail, so only a
-macro model with an injected fault could show them.
+macro model with an injected fault can show them. The `BIST fault runs`_ do. With the first survivor applied by hand
+to a copy of the RTL, the four fault runs on the L1 macro of tile 5 found that the BIST never read the faulty words
+and reported ``BIST_FAIL`` 0, so ``make bist-faults`` failed, while the clean run and the bank runs passed. The sweep
+puts a fault in every L1 macro, so a collar held in its functional position fails its run too (not tried by hand).
+Sign-off's mutant check runs only the bench of ``designs/cobar_cms.json``, not the fault runs, so both stay survivors
+in its count.
 
 What is not covered
 -------------------
@@ -298,5 +425,6 @@ What is not covered
   from the 4th cycle after the fall is checked only at the resets that the runs make.
 * The model takes a tile as drained 40 cycles after its last store, to decide which releases to measure. A test that
   sends BARRIER sooner after heavy stores on one bank waits first, or the release is measured too long.
-* The BIST's detection of a failing macro (``BIST_FAIL``, ``BIST_STATUS`` bit 2) is not exercised, for the reason
-  given under `Mutants`_.
+* The BIST's detection of a failing macro is exercised only by the fault runs (see `BIST fault runs`_). Every fault kind
+  is run in two of the 24 macros and a stuck-at-1 bit in the others. The models emulate each fault in their storage
+  between clock edges, not in a decoder. Coupling faults and faults in the collars themselves are not injected.
