@@ -50,8 +50,10 @@ check-flat-timing:
 	  --top-netlist $(SIGNOFF_TOP)/layout/final.v --top-parasitics '$(SIGNOFF_TOP)/parasitics/{corner}.spef'
 
 # IR drop of each tile placement at 1.25 times the virus power
+# The top's drop is the worst under each tile's outline in the top's database.
 check-ir-placements:
-	$(CHECKS_PYTHON) scripts/signoff/ir_placements.py --tile-report $(SIGNOFF_TILE) --top-report $(SIGNOFF_TOP)
+	$(CHECKS_PYTHON) scripts/signoff/ir_placements.py --tile-report $(SIGNOFF_TILE) --top-report $(SIGNOFF_TOP) \
+	  --out $(CHECKS_BUILD)/ir_placements
 
 # SLVT share, tile utilization and channel widths
 check-layout-targets:
@@ -60,13 +62,13 @@ check-layout-targets:
 
 # Bad cases: each must fail with the miss that it plants
 # expect_miss runs a check into a log, and passes only when the check fails
-# with the given PENDING line.
+# with the given line, its PENDING line where the check prints one.
 define expect_miss
 @mkdir -p $(CHECKS_BUILD)
 @if $(2) > $(CHECKS_BUILD)/$(1).log 2>&1; then \
   cat $(CHECKS_BUILD)/$(1).log; echo "$(1): the check passed a bad input"; exit 1; \
 elif grep -q -E '$(3)' $(CHECKS_BUILD)/$(1).log; then \
-  grep -E '^PENDING' $(CHECKS_BUILD)/$(1).log; echo "$(1): the check failed, as it must"; \
+  grep -E '^PENDING|$(3)' $(CHECKS_BUILD)/$(1).log; echo "$(1): the check failed, as it must"; \
 else cat $(CHECKS_BUILD)/$(1).log; echo "$(1): the check failed for another reason"; exit 1; fi
 endef
 
@@ -85,10 +87,14 @@ check-flat-timing-bad:
 	  --top-netlist $(SIGNOFF_TOP)/layout/final.v --top-parasitics '$(SIGNOFF_TOP)/parasitics/{corner}.spef' \
 	  --sdc tests/cases/flat_timing_fast_clock.sdc --out $(CHECKS_BUILD)/flat_timing_bad,^PENDING flat_timing_SS_setup worst slack -)
 
-# Hand-written sign-off outputs with 2.2% of top drop under u_tile5
+# Hand-written sign-off outputs with 2.2% of top drop at a point under u_tile5
+# that is not the tile's own row, and the tiles' placements as a DEF
+IR_BAD := tests/cases/ir_placements_bad
 check-ir-placements-bad:
 	$(call expect_miss,check-ir-placements-bad,$(CHECKS_PYTHON) scripts/signoff/ir_placements.py \
-	  --tile-report tests/cases/ir_placements_bad/cms_tile --top-report tests/cases/ir_placements_bad/cobar_cms,^PENDING ir_u_tile5 VDD 3.187%)
+	  --tile-report $(IR_BAD)/cms_tile --top-report $(IR_BAD)/cobar_cms --top-layout $(IR_BAD)/cobar_cms/layout/final.def \
+	  --lef $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef --lef $(IR_BAD)/cms_tile.lef \
+	  --out $(CHECKS_BUILD)/ir_placements_bad,^PENDING ir_u_tile5 VDD 3.187%)
 
 # A tile with half its cells SLVT and a sixth fewer, and a top with u_tile1 moved 3 um north
 check-layout-targets-bad:

@@ -46,8 +46,9 @@ declare -A commands=(
   [tile_early]="make tile-early"
   [top_synth]="make top-synth"
   [top_early]="make top-early-synth"
+  [ir_placements_bad]="make check-ir-placements-bad CHECKS_BUILD=$out/checks"
 )
-order="lock lint lint_top bench_tile bench_top xcheck xcheck_selftest tile_place tile_check tile_check_bad tile_sdc_bad tile_early top_synth top_early"
+order="lock lint lint_top bench_tile bench_top xcheck xcheck_selftest tile_place tile_check tile_check_bad tile_sdc_bad tile_early top_synth top_early ir_placements_bad"
 
 # Run the independent groups side by side
 chain lock lint lint_top &
@@ -56,6 +57,7 @@ chain bench_top &
 chain xcheck xcheck_selftest &
 chain tile_place tile_check tile_check_bad tile_sdc_bad tile_early &
 chain top_synth top_early &
+chain ir_placements_bad &
 wait
 
 # Count the results, a step that never ran counting as failed

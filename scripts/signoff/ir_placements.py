@@ -4,7 +4,10 @@
 import argparse
 import csv
 import json
+import os
 import re
+import shutil
+import subprocess
 import sys
 from pathlib import Path
 
@@ -18,6 +21,14 @@ SCALE = 1.25
 SUPPLY_V = 0.70
 RAILS = {"VDD": "POWER", "VSS": "GROUND"}
 TILES = [f"u_tile{index}" for index in range(8)]
+TILE_MASTER = "cms_tile"
+QUERY = Path("scripts/signoff/ir_placements.tcl")
+
+# Voltage file columns, as sign-off writes them for each supply pin
+COLUMNS = {"Instance", "Terminal", "Layer", "X location", "Y location", "Voltage"}
+
+# Points this close to a tile's edge, in um, count as under it
+EDGE_UM = 0.001
 
 # Largest difference allowed between the voltage files and the report's figure
 AGREEMENT_PCT = 0.01
@@ -28,7 +39,7 @@ class Missing(Exception):
 
 
 def load(folder, level):
-    """Virus power, the ir check's items and each rail's drop per instance, as a share of the supply."""
+    """Virus power, the ir check's items and each rail's points with their drop, as a share of the supply."""
     folder = Path(folder)
     report_file = folder / "report.json"
     if not report_file.is_file():
@@ -61,25 +72,25 @@ def load(folder, level):
         path = folder / "ir" / f"{rail}.voltage.csv"
         if not path.is_file():
             raise Missing(f"{path} not found")
-        rail_drops = {}
+        points = []
         with open(path) as stream:
             reader = csv.DictReader(stream)
-            if not {"Instance", "Voltage"} <= set(reader.fieldnames or []):
-                raise Missing(f"{path} has no Instance and Voltage columns")
+            if not COLUMNS <= set(reader.fieldnames or []):
+                raise Missing(f"{path} lacks the columns {', '.join(sorted(COLUMNS - set(reader.fieldnames or [])))}")
             for row in reader:
                 try:
                     volts = float(row["Voltage"])
+                    x, y = float(row["X location"]), float(row["Y location"])
                 except (TypeError, ValueError):
                     raise Missing(f"unparsed line {reader.line_num} of {path}: {row}")
                 share = 100.0 * (SUPPLY_V - volts if use == "POWER" else volts) / SUPPLY_V
-                name = row["Instance"].replace("\\", "")
-                rail_drops[name] = max(share, rail_drops.get(name, share))
-        if not rail_drops:
+                points.append((row["Instance"].replace("\\", ""), x, y, share))
+        if not points:
             raise Missing(f"{path} holds no voltage")
-        drops[rail] = rail_drops
+        drops[rail] = points
 
     # The voltage files must give the report's own worst drop and supply
-    worst = max(max(rail.values()) for rail in drops.values())
+    worst = max(point[3] for points in drops.values() for point in points)
     if abs(worst - figures["ir_drop_pct"]) > AGREEMENT_PCT:
         raise Missing(f"{level}: the voltage files give {worst:.4f}% at worst, the report {figures['ir_drop_pct']:.4f}%")
     supply = figures["ir_drop_mv"] / figures["ir_drop_pct"] / 10.0
@@ -88,10 +99,64 @@ def load(folder, level):
     return {"power_mw": power, "power_source": source, "ir": checks["ir"], "drops": drops}
 
 
+def outlines(layout, lefs, log, timeout):
+    """Placed box of each tile in um from the top's database or DEF: {name: (x0, y0, x1, y1)}."""
+    if not shutil.which("openroad"):
+        raise Missing("openroad not found")
+    for file in [layout] + lefs:
+        if not Path(file).is_file():
+            raise Missing(f"{file} not found")
+    if str(layout).endswith(".def"):
+        if not lefs:
+            raise Missing(f"{layout} is a DEF, and no LEF is given")
+        env = {"IR_LAYOUT_DEF": str(layout), "IR_LAYOUT_LEFS": " ".join(map(str, lefs))}
+    else:
+        env = {"IR_LAYOUT_ODB": str(layout)}
+    print(f"ir_placements: reading the tile outlines from {layout} (log {log})", flush=True)
+    Path(log).parent.mkdir(parents=True, exist_ok=True)
+    try:
+        with open(log, "w") as stream:
+            result = subprocess.run(["openroad", "-no_init", "-no_splash", "-exit", str(QUERY)], env=os.environ | env,
+                                    stdout=stream, stderr=subprocess.STDOUT, timeout=timeout)
+    except subprocess.TimeoutExpired:
+        raise Missing(f"openroad ran past {timeout} s on {layout}")
+    if result.returncode:
+        raise Missing(f"openroad exited with {result.returncode} on {layout} (see {log})")
+    found, done = {}, False
+    for line in Path(log).read_text().splitlines():
+        if match := re.fullmatch(r"OUTLINE (\S+) (\S+) (\S+) (\S+) (\S+) (\S+) (\S+)", line):
+            name, master, status = match.group(1, 2, 3)
+            if master != TILE_MASTER or status not in ("PLACED", "FIRM", "LOCKED", "COVER"):
+                raise Missing(f"{name} in {layout} is a {master}, {status}, not a placed {TILE_MASTER}")
+            found[name] = tuple(map(float, match.group(4, 5, 6, 7)))
+        elif line == "FIGURE done 1":
+            done = True
+        elif line.startswith(("OUTLINE", "FIGURE done")):
+            raise Missing(f"unparsed line in {log}: {line}")
+        elif line.startswith("[ERROR"):
+            raise Missing(f"openroad error in {log}: {line}")
+    if not done:
+        raise Missing(f"{log} ends before the query finished")
+    if sorted(found) != sorted(TILES):
+        raise Missing(f"{layout} places {', '.join(sorted(found)) or 'no tile'}, not {', '.join(TILES)}")
+    return found
+
+
+def under(box, x, y):
+    """Whether a point lies on or inside a box."""
+    x0, y0, x1, y1 = box
+    return x0 - EDGE_UM <= x <= x1 + EDGE_UM and y0 - EDGE_UM <= y <= y1 + EDGE_UM
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--tile-report", default="build/signoff/cms_tile", help="the tile's sign-off output folder")
     parser.add_argument("--top-report", default="build/signoff/cobar_cms", help="the top's sign-off output folder")
+    parser.add_argument("--top-layout", default=None,
+                        help="the top's database or DEF with the tiles placed, default TOP_REPORT/layout/final.odb")
+    parser.add_argument("--lef", action="append", default=[], help="a LEF to read ahead of a DEF, repeatable")
+    parser.add_argument("--out", default="build/checks/ir_placements", help="work folder")
+    parser.add_argument("--timeout", type=int, default=900)
     options = parser.parse_args()
 
     # Read both levels
@@ -108,34 +173,73 @@ def main():
         items = ", ".join(f"{item['name']} {item['status']}" for item in found["ir"].get("items", []))
         print(f"ir_placements: {level} virus power {found['power_mw']:.2f} mW ({found['power_source']}), "
               f"{SCALE:g} times {SCALE * found['power_mw']:.2f} mW; sign-off ir {found['ir'].get('status')} ({items})")
-        worst = ", ".join(f"{rail} {max(drops.values()):.3f}%" for rail, drops in found["drops"].items())
+        worst = ", ".join(f"{rail} {max(point[3] for point in points):.3f}%" for rail, points in found["drops"].items())
         print(f"ir_placements: {level} worst drop at virus power {worst}")
 
-    # Add the tile's own drop to the top's at each placement
+    # Find each tile's outline in the top
+    boxes = {}
+    if "top" in levels:
+        layout = options.top_layout or str(Path(options.top_report) / "layout" / "final.odb")
+        try:
+            boxes = outlines(layout, options.lef, Path(options.out) / "outlines.log", options.timeout)
+        except Missing as reason:
+            print(f"ir_placements: ERROR {reason}")
+            misses.append(f"ir_top cannot run: {reason}")
+        for name, box in sorted(boxes.items()):
+            print(f"ir_placements: {name} placed at {box[0]:.3f} {box[1]:.3f} to {box[2]:.3f} {box[3]:.3f} um")
+
+    # Add the tile's own drop to the worst of the top's under each placement
+    # Every point of the top's voltage file that lies on or inside a tile's
+    # outline counts for that tile, whichever instance it belongs to. A tile's
+    # own pins must lie under it, or the database is not the one analysed.
+    # OpenROAD writes one point for each supply pin of an instance, at the
+    # instance's centre, so where the tile's own pin is the only point under
+    # it, its figure is the drop at that pin's node, not the worst point of the
+    # straps over the tile. The script says so when it happens.
     rows = []
-    if len(levels) == 2:
+    alone = 0
+    if len(levels) == 2 and boxes:
         tile, top = levels["tile"]["drops"], levels["top"]["drops"]
         for rail in RAILS:
-            own = max(tile[rail].values())
+            own = max(point[3] for point in tile[rail])
+            astray = [(name, x, y) for name, x, y, _ in top[rail] if name in boxes and not under(boxes[name], x, y)]
+            for name, x, y in astray[:5]:
+                misses.append(f"ir_top cannot run: {rail} pin of {name} at {x:.3f} {y:.3f} um lies outside its outline")
+            if astray:
+                continue
             for name in TILES:
-                if name not in top[rail]:
+                shares = [(share, point_name, x, y) for point_name, x, y, share in top[rail] if under(boxes[name], x, y)]
+                if not shares:
                     rows.append((rail, name, "-", f"{own:.3f}", "-", "-", "FAIL"))
-                    misses.append(f"ir_{name} {rail}: the top's voltage file has no row for {name}")
+                    misses.append(f"ir_{name} {rail}: the top's voltage file has no point under {name}")
                     continue
-                total = top[rail][name] + own
+                worst, point_name, x, y = max(shares)
+                if {point[1] for point in shares} == {name}:
+                    alone += 1
+                total = worst + own
                 scaled = SCALE * total
                 verdict = "ok" if scaled <= LIMIT_PCT else "FAIL"
-                rows.append((rail, name, f"{top[rail][name]:.3f}", f"{own:.3f}", f"{total:.3f}", f"{scaled:.3f}", verdict))
+                rows.append((rail, name, f"{worst:.3f}", f"{own:.3f}", f"{total:.3f}", f"{scaled:.3f}", verdict))
+                print(f"ir_placements: {rail} worst under {name} of {len(shares)} points: {worst:.3f}% at "
+                      f"{x:.3f} {y:.3f} um ({point_name})")
                 if verdict != "ok":
-                    misses.append(f"ir_{name} {rail} {scaled:.3f}% at {SCALE:g} times virus power (top {top[rail][name]:.3f}% "
+                    misses.append(f"ir_{name} {rail} {scaled:.3f}% at {SCALE:g} times virus power (top {worst:.3f}% "
                                   f"plus tile {own:.3f}%), limit {LIMIT_PCT:g}%")
-            cells = [share for name, share in top[rail].items() if not re.fullmatch(r"u_tile\d", name)]
+            cells = [share for _, x, y, share in top[rail] if not any(under(box, x, y) for box in boxes.values())]
+            if not cells:
+                rows.append((rail, "top cells", "-", "-", "-", "-", "FAIL"))
+                misses.append(f"ir_top_cells {rail}: the top's voltage file has no point outside the tiles")
+                continue
             worst = max(cells)
             scaled = SCALE * worst
             verdict = "ok" if scaled <= LIMIT_PCT else "FAIL"
             rows.append((rail, "top cells", f"{worst:.3f}", "-", f"{worst:.3f}", f"{scaled:.3f}", verdict))
             if verdict != "ok":
                 misses.append(f"ir_top_cells {rail} {scaled:.3f}% at {SCALE:g} times virus power, limit {LIMIT_PCT:g}%")
+
+    if alone:
+        print(f"ir_placements: note: in {alone} of {len(rows) - len(RAILS)} tile and rail pairs the only point under "
+              "the tile is the tile's own supply pin, so the figure is the drop at that pin's node")
 
     # Results
     print(f"\n{'rail':<5} {'placement':<10} {'top %':>7} {'tile %':>7} {'sum %':>7} {'x1.25 %':>8}  limit  result")
