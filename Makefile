@@ -8,7 +8,7 @@ export FLOW_HOME
 RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/cobar_cms.json"))["files"]))')
 MODELS := rtl/models/fakeram7_64x256.sv rtl/models/fakeram_256x64.sv
 
-.PHONY: ci lint lint-top lock design-tile design-top bench xcheck xcheck-selftest model top-early-synth
+.PHONY: ci lint lint-top lock design-tile design-top bench xcheck xcheck-selftest xcheck-bad model top-early-synth
 
 # Checks that CI runs on every landing
 ci:
@@ -42,11 +42,21 @@ bench:
 	signoff run signoff/cobar_cms.toml --only lock,design,bench
 
 # Four-state reset simulation, and its bad-input case
+XCHECK_BUILD = $(CHECKS_BUILD)/xcheck
+
 xcheck:
-	bash scripts/xcheck.sh
+	XCHECK_OUT=$(XCHECK_BUILD) bash scripts/xcheck.sh
 
 xcheck-selftest:
-	bash scripts/xcheck.sh --selftest
+	XCHECK_OUT=$(XCHECK_BUILD)_selftest bash scripts/xcheck.sh --selftest
+
+# RTL with an APB state register left out of the reset, and with the read-data
+# clock gate shut during reset: each must fail on the APB output it leaves unknown
+xcheck-bad:
+	$(call expect_miss,xcheck-bad-state,XCHECK_OUT=$(XCHECK_BUILD)_bad_state bash scripts/xcheck.sh \
+	  --patch tests/cases/xcheck_apb_state_unreset.patch,^XCHECK unknown apb_pready)
+	$(call expect_miss,xcheck-bad-read-gate,XCHECK_OUT=$(XCHECK_BUILD)_bad_read_gate bash scripts/xcheck.sh \
+	  --patch tests/cases/xcheck_apb_read_gate.patch,^XCHECK unknown apb_prdata)
 
 # Protocol models, outside CI
 model:

@@ -50,7 +50,8 @@ Review of the plan
      - Gated flops miss the synchronous reset, keep X or scan data, and the tile never reports drained.
      - medium
      - Every clock-gate enable is forced on while its domain's reset is asserted.
-     - four-state reset simulation (``make xcheck``); ``test=reset_core``
+     - four-state reset simulation (``make xcheck``), which fails on an APB read-data gate left shut in reset
+       (``make xcheck-bad``); ``test=reset_core``
    * - 6
      - The throughput run cannot show load hits or contention, because the virus only stores, one requester a bank.
      - medium

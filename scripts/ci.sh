@@ -39,6 +39,7 @@ declare -A commands=(
   [bench_top]="signoff run signoff/cobar_cms.toml --only lock,design,bench,coverage,mutants --out $out/bench_top"
   [xcheck]="make xcheck"
   [xcheck_selftest]="make xcheck-selftest"
+  [xcheck_bad]="make xcheck-bad"
   [tile_place]="make tile-place"
   [tile_check]="make tile-check"
   [tile_check_bad]="make tile-check-bad"
@@ -48,13 +49,13 @@ declare -A commands=(
   [top_early]="make top-early-synth"
   [ir_placements_bad]="make check-ir-placements-bad CHECKS_BUILD=$out/checks"
 )
-order="lock lint lint_top bench_tile bench_top xcheck xcheck_selftest tile_place tile_check tile_check_bad tile_sdc_bad tile_early top_synth top_early ir_placements_bad"
+order="lock lint lint_top bench_tile bench_top xcheck xcheck_selftest xcheck_bad tile_place tile_check tile_check_bad tile_sdc_bad tile_early top_synth top_early ir_placements_bad"
 
 # Run the independent groups side by side
 chain lock lint lint_top &
 chain bench_tile &
 chain bench_top &
-chain xcheck xcheck_selftest &
+chain xcheck xcheck_selftest xcheck_bad &
 chain tile_place tile_check tile_check_bad tile_sdc_bad tile_early &
 chain top_synth top_early &
 chain ir_placements_bad &

@@ -255,7 +255,10 @@ module cms_xcheck_tb;
     end
   end
 
-  logic [1:0] apb_reported = '0;
+  // Watch the APB outputs on pclk
+  // The read data is registered with a reset, so it is watched in every
+  // cycle, not only when a read completes.
+  logic [2:0] apb_reported = '0;
 
   always @(negedge pclk) begin
     if (pclk_watch) begin
@@ -267,6 +270,11 @@ module cms_xcheck_tb;
       if ($isunknown(apb_pslverr) && !apb_reported[1]) begin
         $display("XCHECK unknown apb_pslverr at clk cycle %0d", cycle);
         apb_reported[1] = 1'b1;
+        unknown_count = unknown_count + 1;
+      end
+      if ($isunknown(apb_prdata) && !apb_reported[2]) begin
+        $display("XCHECK unknown apb_prdata at clk cycle %0d", cycle);
+        apb_reported[2] = 1'b1;
         unknown_count = unknown_count + 1;
       end
     end
@@ -291,7 +299,7 @@ module cms_xcheck_tb;
     #0.1;
     req_valid[k] = 1'b0;
     if (waited >= TIMEOUT_CYCLES) begin
-      $display("XCHECK FAIL: core%0d %s not accepted within %0d cycles", k, label, TIMEOUT_CYCLES);
+      $display("XCHECK incomplete: core%0d %s not accepted within %0d cycles", k, label, TIMEOUT_CYCLES);
       failures++;
       return;
     end
@@ -302,7 +310,7 @@ module cms_xcheck_tb;
       waited++;
     end
     if (waited >= TIMEOUT_CYCLES) begin
-      $display("XCHECK FAIL: core%0d %s not answered within %0d cycles", k, label, TIMEOUT_CYCLES);
+      $display("XCHECK incomplete: core%0d %s not answered within %0d cycles", k, label, TIMEOUT_CYCLES);
       failures++;
     end
   endtask
@@ -353,7 +361,7 @@ module cms_xcheck_tb;
       waited++;
     end
     if (waited >= TIMEOUT_CYCLES) begin
-      $display("XCHECK FAIL: AXI write burst not done within %0d cycles", TIMEOUT_CYCLES);
+      $display("XCHECK incomplete: AXI write burst not done within %0d cycles", TIMEOUT_CYCLES);
       failures++;
       return;
     end
@@ -374,7 +382,7 @@ module cms_xcheck_tb;
       waited++;
     end
     if (waited >= TIMEOUT_CYCLES) begin
-      $display("XCHECK FAIL: AXI read burst not done within %0d cycles", TIMEOUT_CYCLES);
+      $display("XCHECK incomplete: AXI read burst not done within %0d cycles", TIMEOUT_CYCLES);
       failures++;
     end
   endtask
@@ -400,7 +408,7 @@ module cms_xcheck_tb;
     apb_psel = 1'b0;
     apb_penable = 1'b0;
     if (waited >= APB_TIMEOUT_CYCLES) begin
-      $display("XCHECK FAIL: APB access to 0x%03h not done within %0d pclk cycles", address, APB_TIMEOUT_CYCLES);
+      $display("XCHECK incomplete: APB access to 0x%03h not done within %0d pclk cycles", address, APB_TIMEOUT_CYCLES);
       failures++;
     end
   endtask
@@ -412,7 +420,7 @@ module cms_xcheck_tb;
       req_wdata[k] = '0;
       req_be[k] = '0;
     end
-    $display("xcheck: watching 34 control outputs (%0d bits): core0-7 req_ready, rsp_valid, rsp_err; axi_awready, wready, bvalid, bresp, arready, rvalid, rlast, rresp; apb_pready, apb_pslverr", CONTROLS + 2);
+    $display("xcheck: watching 35 outputs (%0d bits): core0-7 req_ready, rsp_valid, rsp_err; axi_awready, wready, bvalid, bresp, arready, rvalid, rlast, rresp; apb_pready, apb_pslverr, apb_prdata", CONTROLS + 34);
 
     // Hold both resets for 20 pclk cycles (about 180 clk cycles) with both clocks running
     if ($test$plusargs("no_reset")) begin
@@ -436,7 +444,7 @@ module cms_xcheck_tb;
     // Stay idle, then run one pass of traffic on every port
     repeat (IDLE_CYCLES) @(posedge clk);
     if (unknown_count != 0) begin
-      $display("XCHECK FAIL: %0d control outputs unknown before traffic, traffic not run", unknown_count);
+      $display("XCHECK FAIL: %0d outputs unknown before traffic, traffic not run", unknown_count);
       $finish;
     end
     $display("xcheck: idle for %0d clk cycles, starting traffic at clk cycle %0d", IDLE_CYCLES, cycle);
@@ -460,9 +468,9 @@ module cms_xcheck_tb;
     $display("xcheck: traffic done at clk cycle %0d", cycle);
 
     if (unknown_count != 0 || failures != 0) begin
-      $display("XCHECK FAIL: %0d control outputs unknown, %0d transfers incomplete", unknown_count, failures);
+      $display("XCHECK FAIL: %0d outputs unknown, %0d transfers incomplete", unknown_count, failures);
     end else begin
-      $display("XCHECK PASS: no control output unknown from the end of reset through clk cycle %0d", cycle);
+      $display("XCHECK PASS: no output unknown from the end of reset through clk cycle %0d", cycle);
     end
     $finish;
   end
