@@ -6,6 +6,14 @@ if {![info exists ::env(CHECK_ODB)]} {
   exit 1
 }
 read_db $::env(CHECK_ODB)
+
+# Stage of the database: placed by default, or floorplan, where cell placement
+# and the scan chains are not yet there to check
+set stage [expr {[info exists ::env(CHECK_STAGE)] ? $::env(CHECK_STAGE) : "place"}]
+if {$stage ni {floorplan place}} {
+  puts "check_top_floorplan: FAIL, unknown CHECK_STAGE $stage"
+  exit 1
+}
 set block [ord::get_db_block]
 set dbu [expr {double([$block getDbUnitsPerMicron])}]
 set die [$block getDieArea]
@@ -14,7 +22,7 @@ set failures 0
 
 # Ceiling on standard cells over the free core, blocks and halos left out
 set utilization_max 0.5
-puts "check_top_floorplan: $::env(CHECK_ODB)"
+puts "check_top_floorplan: $::env(CHECK_ODB), $stage stage"
 
 # Record one result
 proc verdict {ok message} {
@@ -104,6 +112,74 @@ dict for {index inst} $tiles {
   verdict $ok [format "%s %s, pins face %s, collar gap %.2f um" [$macro getName] [$macro getOrient] $side $gap]
 }
 
+# Blocks: every macro and tile inside the core, on the floorplan's grid, clear of each other's halos,
+# and in the orientation that the floorplan gives its side
+# An SRAM macro's edge on its own side of the die (west edge in the west half, east edge in the
+# east) lies on the site grid, since the floorplan mirrors the east half about the centre. A tile's
+# lower-left corner lies on the M3 tracks, onto which the floorplan shifts the east tiles. In y the
+# SRAM macros sit on the row step and the tiles on their own finer step.
+set core [$block getCoreArea]
+set m3_grid [[$block findTrackGrid [[ord::get_db_tech] findLayer M3]] getGridX]
+set track_pitch [expr {([lindex $m3_grid 1] - [lindex $m3_grid 0]) / $dbu}]
+set site_width [expr {[[[lindex [$block getRows] 0] getSite] getWidth] / $dbu}]
+set manufacturing [expr {[[ord::get_db_tech] hasManufacturingGrid] ? [[ord::get_db_tech] getManufacturingGrid] : 1}]
+set orientations [dict create $tile_master {R0 MY} $l1_master {MY R0} $bank_master {MY R0}]
+set y_grids [dict create $tile_master $tile_y_step $l1_master $y_step $bank_master $y_step]
+
+# Whether a length in um is a whole number of steps, to within one database unit
+proc on_grid {value step} {
+  set steps [expr {round($value / $step)}]
+  return [expr {abs($value - $steps * $step) * $::dbu < 0.5}]
+}
+
+set blocks {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} { lappend blocks $inst }
+}
+set illegal 0
+foreach inst $blocks {
+  set name [$inst getName]
+  set master [[$inst getMaster] getName]
+  set bbox [$inst getBBox]
+  lassign [box $inst] x0 y0 x1 y1
+  set west [expr {($x0 + $x1) / 2 < $centre}]
+  set problems {}
+  if {![dict exists $orientations $master]} {
+    lappend problems "no planned orientation for $master"
+  } elseif {[$inst getOrient] ne [lindex [dict get $orientations $master] [expr {$west ? 0 : 1}]]} {
+    lappend problems "[$inst getOrient] on the [expr {$west ? "west" : "east"}] side"
+  }
+  if {[$inst getPlacementStatus] ni {FIRM LOCKED}} { lappend problems "[$inst getPlacementStatus], not fixed" }
+  if {[$bbox xMin] < [$core xMin] || [$bbox yMin] < [$core yMin] || [$bbox xMax] > [$core xMax] || [$bbox yMax] > [$core yMax]} {
+    lappend problems "outside the core"
+  }
+  if {[$bbox xMin] % $manufacturing || [$bbox yMin] % $manufacturing} { lappend problems "off the manufacturing grid" }
+  if {$master eq $tile_master} {
+    if {![on_grid $x0 $track_pitch]} { lappend problems [format "x %.3f um off the %.3f um M3 tracks" $x0 $track_pitch] }
+  } elseif {![on_grid [expr {$west ? $x0 : $x1}] $site_width]} {
+    lappend problems [format "%s edge %.3f um off the %.3f um site grid" [expr {$west ? "west" : "east"}] [expr {$west ? $x0 : $x1}] $site_width]
+  }
+  if {[dict exists $y_grids $master] && ![on_grid $y0 [dict get $y_grids $master]]} {
+    lappend problems [format "y %.3f um off the %.3f um grid" $y0 [dict get $y_grids $master]]
+  }
+
+  # Another block may not reach into this one's halo
+  set reach [expr {$macro_halo - 0.5 / $dbu}]
+  foreach other $blocks {
+    if {$other eq $inst} continue
+    lassign [box $other] o0 p0 o1 p1
+    if {$o0 < $x1 + $reach && $o1 > $x0 - $reach && $p0 < $y1 + $reach && $p1 > $y0 - $reach} {
+      lappend problems "[$other getName] within the $macro_halo um halo"
+    }
+  }
+  if {[llength $problems]} {
+    incr illegal
+    verdict 0 [format "block %s %s at %.3f %.3f: %s" $name [$inst getOrient] $x0 $y0 [join $problems {; }]]
+  }
+}
+verdict [expr {[llength $blocks] == 32 && $illegal == 0}] \
+  "[llength $blocks] macros and tiles checked for core, grid, halo and orientation, $illegal illegal"
+
 # Pins: core K beside its tile, everything else on the south edge, all on signal layers
 set misplaced 0
 set pin_count 0
@@ -176,33 +252,37 @@ foreach inst [$block getInsts] {
   if {[cell_class $master] ne "fill"} { set cell_area [expr {$cell_area + $area}] }
 }
 set utilization [expr {$cell_area / $free_area}]
-verdict [expr {$unplaced == 0}] "$unplaced cells unplaced"
+if {$stage eq "place"} { verdict [expr {$unplaced == 0}] "$unplaced cells unplaced" }
 verdict [expr {$utilization <= $utilization_max}] [format "utilization of the free core %.3f, at most %.2f" $utilization $utilization_max]
 
 # Scan chains of the top: every scan flop linked, every chain output driven
-set open_inputs 0
-set scan_flops 0
-foreach inst [$block getInsts] {
-  if {![string match SDF* [[$inst getMaster] getName]]} continue
-  incr scan_flops
-  if {[[$inst findITerm SI] getNet] eq "NULL"} { incr open_inputs }
-}
-verdict [expr {$scan_flops > 0 && $open_inputs == 0}] "$scan_flops scan flops, $open_inputs without a scan input"
-foreach chain [concat $clk_chains $pclk_chains] {
-  set bterm [$block findBTerm "scan_out\[$chain\]"]
-  set driver ""
-  if {$bterm ne "NULL"} { set net [$bterm getNet] } else { set net "NULL" }
-  # Follow the port buffers and the repair buffers back to the last flop
-  for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
-    }
-    if {$driver eq "" || [cell_class [$driver getMaster]] ni {buffer inverter}} break
-    set net [[$driver findITerm A] getNet]
+if {$stage eq "floorplan"} {
+  puts "check_top_floorplan: not checked at the floorplan stage: unplaced cells and scan chains"
+} else {
+  set open_inputs 0
+  set scan_flops 0
+  foreach inst [$block getInsts] {
+    if {![string match SDF* [[$inst getMaster] getName]]} continue
+    incr scan_flops
+    if {[[$inst findITerm SI] getNet] eq "NULL"} { incr open_inputs }
   }
-  set ok [expr {$driver ne "" && [string match SDF* [[$driver getMaster] getName]]}]
-  verdict $ok "scan_out\[$chain\] driven by [expr {$driver eq "" ? "nothing" : [[$driver getMaster] getName]}]"
+  verdict [expr {$scan_flops > 0 && $open_inputs == 0}] "$scan_flops scan flops, $open_inputs without a scan input"
+  foreach chain [concat $clk_chains $pclk_chains] {
+    set bterm [$block findBTerm "scan_out\[$chain\]"]
+    set driver ""
+    if {$bterm ne "NULL"} { set net [$bterm getNet] } else { set net "NULL" }
+    # Follow the port buffers and the repair buffers back to the last flop
+    for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+      set driver ""
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+      }
+      if {$driver eq "" || [cell_class [$driver getMaster]] ni {buffer inverter}} break
+      set net [[$driver findITerm A] getNet]
+    }
+    set ok [expr {$driver ne "" && [string match SDF* [[$driver getMaster] getName]]}]
+    verdict $ok "scan_out\[$chain\] driven by [expr {$driver eq "" ? "nothing" : [[$driver getMaster] getName]}]"
+  }
 }
 
 if {$failures} {

@@ -47,9 +47,11 @@ declare -A commands=(
   [tile_early]="make tile-early"
   [top_synth]="make top-synth"
   [top_early]="make top-early-synth"
+  [top_floorplan_check]="make top-floorplan-check"
+  [top_macro_bad]="make top-macro-bad"
   [ir_placements_bad]="make check-ir-placements-bad CHECKS_BUILD=$out/checks"
 )
-order="lock lint lint_top bench_tile bench_top xcheck xcheck_selftest xcheck_bad tile_place tile_check tile_check_bad tile_sdc_bad tile_early top_synth top_early ir_placements_bad"
+order="lock lint lint_top bench_tile bench_top xcheck xcheck_selftest xcheck_bad tile_place tile_check tile_check_bad tile_sdc_bad tile_early top_synth top_early top_floorplan_check top_macro_bad ir_placements_bad"
 
 # Run the independent groups side by side
 chain lock lint lint_top &
@@ -57,7 +59,7 @@ chain bench_tile &
 chain bench_top &
 chain xcheck xcheck_selftest xcheck_bad &
 chain tile_place tile_check tile_check_bad tile_sdc_bad tile_early &
-chain top_synth top_early &
+chain top_synth top_early top_floorplan_check top_macro_bad &
 chain ir_placements_bad &
 wait
 

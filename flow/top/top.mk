@@ -13,7 +13,7 @@ TOP_ENV = TOP_BUILD=$(TOP_BUILD) TOP_TILE_DIR=$(TOP_TILE_DIR) FLOW_THREADS=$(TOP
 TOP_OPENROAD = $(TOP_ENV) openroad -no_init -no_splash -exit
 
 .PHONY: top-synth top-floorplan top-ir top-place top-picture top-check top-check-bad top-early FORCE
-.PHONY: top-pin-tracks top-pin-tracks-bad
+.PHONY: top-pin-tracks top-pin-tracks-bad top-floorplan-check top-macro-bad
 .PHONY: top-cts top-grt top-hold top-route top-final top-gds top-views top-final-picture top-signoff
 
 # Stamp a stage's inputs by content
@@ -203,6 +203,21 @@ top-check-bad: $(TOP_BUILD)/4_place.odb
 	@if CHECK_ODB=$(TOP_BUILD)/bad_floorplan.odb $(TOP_OPENROAD) scripts/check_top_floorplan.tcl; then \
 	  echo "top-check-bad: the check passed a bad floorplan"; exit 1; \
 	else echo "top-check-bad: the check failed, as it must"; fi
+
+# Floorplan targets on the top's floorplan with its grid, before placement
+top-floorplan-check: $(TOP_BUILD)/3_power_grid.odb
+	CHECK_STAGE=floorplan CHECK_ODB=$< $(TOP_OPENROAD) scripts/check_top_floorplan.tcl
+
+# Expect the floorplan check to fail on a bank macro in its neighbour's halo and an L1 macro off the grid
+top-macro-bad: $(TOP_BUILD)/3_power_grid.odb
+	CHECK_SOURCE_ODB=$< CHECK_ODB=$(TOP_BUILD)/bad_macro.odb $(TOP_OPENROAD) tests/cases/top_macro_bad.tcl
+	@if CHECK_STAGE=floorplan CHECK_ODB=$(TOP_BUILD)/bad_macro.odb $(TOP_OPENROAD) scripts/check_top_floorplan.tcl \
+	    > $(TOP_BUILD)/reports/macro_bad.log 2>&1; then \
+	  cat $(TOP_BUILD)/reports/macro_bad.log; echo "top-macro-bad: the check passed a bad floorplan"; exit 1; \
+	elif grep -q -E 'FAIL  block u_bank1\S+ .*within the \S+ um halo' $(TOP_BUILD)/reports/macro_bad.log && \
+	     grep -q -E 'FAIL  block u_l1_ram5\S+ .*off the \S+ um grid' $(TOP_BUILD)/reports/macro_bad.log; then \
+	  grep -E 'FAIL  block' $(TOP_BUILD)/reports/macro_bad.log; echo "top-macro-bad: the check failed, as it must"; \
+	else cat $(TOP_BUILD)/reports/macro_bad.log; echo "top-macro-bad: the check failed for another reason"; exit 1; fi
 
 # Every tile pin on the top's tracks, and the same check failing on a tile moved off them
 top-pin-tracks: $(TOP_BUILD)/2_floorplan.odb
