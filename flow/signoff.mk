@@ -14,6 +14,7 @@ SIGNOFF_TOP_TARGETS ?= top-place top-final top-gds top-views
 .PHONY: signoff signoff-tile signoff-top signoff-checks
 .PHONY: check-scan-tile check-scan-top check-flat-timing check-ir-placements check-layout-targets
 .PHONY: check-scan-bad check-flat-timing-bad check-ir-placements-bad check-layout-targets-bad check-bad
+.PHONY: check-scan-top-bad check-scan-top-placed check-scan-top-placed-bad
 
 # Every level from a clean checkout to GDS, sign-off at each, then the scripts
 # Each level runs in a make of its own, so that the top's makefile finds the
@@ -72,13 +73,44 @@ elif grep -q -E '$(3)' $(CHECKS_BUILD)/$(1).log; then \
 else cat $(CHECKS_BUILD)/$(1).log; echo "$(1): the check failed for another reason"; exit 1; fi
 endef
 
-check-bad: check-scan-bad check-flat-timing-bad check-ir-placements-bad check-layout-targets-bad
+check-bad: check-scan-bad check-scan-top-bad check-flat-timing-bad check-ir-placements-bad check-layout-targets-bad
 
 # A tile netlist with the scan input of one flop tied low
 check-scan-bad:
 	$(CHECKS_PYTHON) tests/cases/scan_chain_broken.py $(SIGNOFF_TILE)/layout/final.v $(CHECKS_BUILD)/scan_bad/final.v
 	$(call expect_miss,check-scan-bad,$(CHECKS_PYTHON) scripts/signoff/scan_shift.py tile \
 	  --tile-netlist $(CHECKS_BUILD)/scan_bad/final.v --out $(CHECKS_BUILD)/scan_tile_bad,^PENDING scan_shift_tile chain [0-9]+: no delay)
+
+# A top netlist with a pclk scan flop spliced into a clk chain, which a shift
+# on one clock for both would pass
+check-scan-top-bad:
+	$(CHECKS_PYTHON) tests/cases/scan_clock_crossed.py $(SIGNOFF_TOP)/layout/final.v $(CHECKS_BUILD)/scan_top_bad/final.v
+	$(call expect_miss,check-scan-top-bad,$(CHECKS_PYTHON) scripts/signoff/scan_shift.py top \
+	  --tile-netlist $(SIGNOFF_TILE)/layout/final.v --top-netlist $(CHECKS_BUILD)/scan_top_bad/final.v \
+	  --out $(CHECKS_BUILD)/scan_top_bad/run,^PENDING scan_shift_top chain 3[2-9]: no delay)
+
+# Scan shift of the placed top and tile, before a routed top exists
+# The netlists are written from the placement databases, which make
+# top-place and make tile-place build; this target builds neither.
+SCAN_PLACED := $(CHECKS_BUILD)/scan_placed
+define placed_netlists
+NETLIST_ODB=$(TILE_BUILD)/place.odb NETLIST_OUT=$(SCAN_PLACED)/tile.v \
+  openroad -no_init -no_splash -exit scripts/signoff/placed_netlist.tcl
+NETLIST_ODB=$(TOP_BUILD)/4_place.odb NETLIST_OUT=$(SCAN_PLACED)/top.v \
+  openroad -no_init -no_splash -exit scripts/signoff/placed_netlist.tcl
+endef
+
+check-scan-top-placed:
+	$(placed_netlists)
+	$(CHECKS_PYTHON) scripts/signoff/scan_shift.py top --tile-netlist $(SCAN_PLACED)/tile.v \
+	  --top-netlist $(SCAN_PLACED)/top.v --out $(SCAN_PLACED)/run
+
+check-scan-top-placed-bad:
+	$(placed_netlists)
+	$(CHECKS_PYTHON) tests/cases/scan_clock_crossed.py $(SCAN_PLACED)/top.v $(SCAN_PLACED)/top_bad.v
+	$(call expect_miss,check-scan-top-placed-bad,$(CHECKS_PYTHON) scripts/signoff/scan_shift.py top \
+	  --tile-netlist $(SCAN_PLACED)/tile.v --top-netlist $(SCAN_PLACED)/top_bad.v \
+	  --out $(SCAN_PLACED)/run_bad,^PENDING scan_shift_top chain 3[2-9]: no delay)
 
 # The top's functional constraints with a 900 ps clock
 check-flat-timing-bad:

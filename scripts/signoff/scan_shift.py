@@ -23,6 +23,7 @@ BENCH = Path("scripts/signoff/scan_shift_tb.sv")
 # Chain plan of the interface specification, section Scan
 TILE_CHAINS = 4
 TOP_CHAINS = 41
+TOP_PCLK_CHAINS = [40]
 TILES = 8
 
 # Cycles after the longest chain that every chain is compared over
@@ -144,47 +145,53 @@ def main():
     sources = [str(out / "cells.v"), str(out / "clock_gates.v")] + netlists
     if options.level == "top":
         sources += MACRO_MODELS
+    pclk_chains = TOP_PCLK_CHAINS if options.level == "top" else []
     defines = [f"+define+DUT={design}", f"+define+CHAINS={chains}", f"+define+CYCLES={cycles}"]
     if options.level == "top":
-        defines.append("+define+TOP")
+        mask = sum(1 << chain for chain in pclk_chains)
+        defines += ["+define+TOP", f"+define+PCLK_CHAINS={chains}'h{mask:x}"]
     run(["verilator", "--binary", "--timing", "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-PINMISSING",
          "--timescale", "1ns/1ps", "--top-module", "scan_shift_tb", "--Mdir", str(out / "obj"), "-j", str(options.jobs),
          "-MAKEFLAGS", "OPT_FAST=-O1 OPT_SLOW=-O1 OPT_GLOBAL=-O1", *defines, *sources, str(BENCH)],
         out / "build.log", options.timeout)
 
-    # Shift
+    # Shift, each chain on its own clock
+    # clk and pclk run at different periods, so a chain that crosses from one
+    # clock to the other shows no single delay.
     run([str(out / "obj/Vscan_shift_tb")], out / "shift.log", options.timeout)
-    samples = []
+    samples = {"clk": [], "pclk": []}
     for line in (out / "shift.log").read_text().splitlines():
-        if match := re.fullmatch(r"S (\d+) ([0-9a-f]+) ([0-9a-f]+)", line):
-            samples.append((int(match.group(2), 16), int(match.group(3), 16)))
+        if match := re.fullmatch(r"([SP]) (\d+) ([0-9a-f]+) ([0-9a-f]+)", line):
+            samples["clk" if match.group(1) == "S" else "pclk"].append((int(match.group(3), 16), int(match.group(4), 16)))
         elif not re.fullmatch(r"scan_shift_tb: .*|- \S+: Verilog \$finish|- S i m u l a t i o n .*|- Verilator: .*", line):
             fail(f"unparsed line in {out / 'shift.log'}: {line}")
-    if len(samples) != cycles:
-        fail(f"{len(samples)} cycles simulated, not {cycles}")
+    for clock, count in (("clk", cycles), ("pclk", cycles if pclk_chains else 0)):
+        if len(samples[clock]) != count:
+            fail(f"{len(samples[clock])} {clock} cycles simulated, not {count}")
 
-    # Find each chain's length from its delay
+    # Find each chain's length from its delay on its own clock
     misses = []
     rows = []
     for chain in range(chains):
-        found = fit(samples, chain, longest)
+        clock = "pclk" if chain in pclk_chains else "clk"
+        found = fit(samples[clock], chain, longest)
         if len(found) != 1:
             reason = "no delay repeats the input" if not found else f"{len(found)} delays fit"
-            rows.append((chain, "-", "-", "FAIL", reason))
+            rows.append((chain, clock, "-", "-", "FAIL", reason))
             misses.append(f"chain {chain}: {reason} within {longest} flops")
             continue
         delay, inverted = found[0]
         if inverted != delay % 2:
-            rows.append((chain, delay, inverted, "FAIL", "polarity is not that of SDFH flops alone"))
+            rows.append((chain, clock, delay, inverted, "FAIL", "polarity is not that of SDFH flops alone"))
             misses.append(f"chain {chain}: {delay} stages but {'inverted' if inverted else 'not inverted'}")
             continue
-        rows.append((chain, delay, inverted, "ok", ""))
-    total = sum(row[1] for row in rows if row[3] == "ok")
+        rows.append((chain, clock, delay, inverted, "ok", ""))
+    total = sum(row[2] for row in rows if row[4] == "ok")
 
-    print(f"\n{'chain':>5} {'flops':>6} {'inverts':>7}  result")
-    for chain, delay, inverted, verdict, reason in rows:
-        print(f"{chain:>5} {delay:>6} {inverted:>7}  {verdict} {reason}")
-    print(f"total  {total:>6} of {expected} scan flops in the netlists\n")
+    print(f"\n{'chain':>5} {'clock':>5} {'flops':>6} {'inverts':>7}  result")
+    for chain, clock, delay, inverted, verdict, reason in rows:
+        print(f"{chain:>5} {clock:>5} {delay:>6} {inverted:>7}  {verdict} {reason}")
+    print(f"total        {total:>6} of {expected} scan flops in the netlists\n")
     if not misses and total != expected:
         misses.append(f"{total} flops on the chains, {expected} scan flops in the netlists")
     if misses:
