@@ -41,6 +41,7 @@ declare -A commands=(
   [xcheck_selftest]="make xcheck-selftest"
   [bist_faults]="make bist-faults"
   [bist_faults_selftest]="make bist-faults-selftest"
+  [xcheck_bad]="make xcheck-bad"
   [tile_place]="make tile-place"
   [tile_check]="make tile-check"
   [tile_check_bad]="make tile-check-bad"
@@ -48,17 +49,21 @@ declare -A commands=(
   [tile_early]="make tile-early"
   [top_synth]="make top-synth"
   [top_early]="make top-early-synth"
+  [top_floorplan_check]="make top-floorplan-check"
+  [top_macro_bad]="make top-macro-bad"
+  [ir_placements_bad]="make check-ir-placements-bad CHECKS_BUILD=$out/checks"
 )
-order="lock lint lint_top bench_tile bench_top xcheck xcheck_selftest bist_faults bist_faults_selftest tile_place tile_check tile_check_bad tile_sdc_bad tile_early top_synth top_early"
+order="lock lint lint_top bench_tile bench_top xcheck xcheck_selftest xcheck_bad bist_faults bist_faults_selftest tile_place tile_check tile_check_bad tile_sdc_bad tile_early top_synth top_early top_floorplan_check top_macro_bad ir_placements_bad"
 
 # Run the independent groups side by side
 chain lock lint lint_top &
 chain bench_tile &
 chain bench_top &
-chain xcheck xcheck_selftest &
+chain xcheck xcheck_selftest xcheck_bad &
 chain bist_faults bist_faults_selftest &
 chain tile_place tile_check tile_check_bad tile_sdc_bad tile_early &
-chain top_synth top_early &
+chain top_synth top_early top_floorplan_check top_macro_bad &
+chain ir_placements_bad &
 wait
 
 # Count the results, a step that never ran counting as failed
