@@ -73,3 +73,4 @@ top-early-synth: $(TOP_BUILD)/1_synth.v
 tile-gds-picture: $(TILE_BUILD)/final.gds
 	$(PYTHON_EXE) flow/common/gds_picture.py $< $(TILE_BUILD)/reports/final_metal.png 400 600
 include flow/signoff.mk
+include flow/handoff.mk
