@@ -23,22 +23,19 @@ handoff: $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_VIEWS_$(level)))
 	if [ $$status -ne 0 ]; then echo "handoff: FAIL, see the lines above"; fi; \
 	exit $$status
 
-# Expect the collection to fail on a tile build without its FF SPEF, and on
-# one whose GDS is older than its database
+# Expect the collection to fail on a tile build without its FF SPEF, on one
+# whose GDS is older than its database, and on one whose DEF changed after
+# the GDS was streamed
+HANDOFF_BAD_CASES := missing:missing.spef_FF.view stale:gds.view.*.is.older.than changed:inputs.of.*.changed
+
 handoff-bad:
 	@rm -rf $(HANDOFF_BAD_DIR)
-	@for case in missing stale; do \
+	@for entry in $(HANDOFF_BAD_CASES); do \
+	  case=$${entry%%:*}; expected=$${entry#*:}; log=$(HANDOFF_BAD_DIR)/$$case.log; \
 	  tclsh tests/cases/handoff_bad.tcl $$case $(HANDOFF_BAD_DIR)/$$case/cms_tile || exit 1; \
+	  if tclsh scripts/handoff.tcl cms_tile $(HANDOFF_BAD_DIR)/$$case/cms_tile $(HANDOFF_BAD_DIR)/$$case/out > $$log 2>&1; then \
+	    cat $$log; echo "handoff-bad: the collection passed case $$case"; exit 1; \
+	  elif grep -q "$$expected" $$log && [ ! -e $(HANDOFF_BAD_DIR)/$$case/out/cms_tile ]; then \
+	    grep FAIL $$log; echo "handoff-bad: case $$case failed, as it must"; \
+	  else cat $$log; echo "handoff-bad: case $$case failed for another reason"; exit 1; fi; \
 	done
-	@if tclsh scripts/handoff.tcl cms_tile $(HANDOFF_BAD_DIR)/missing/cms_tile $(HANDOFF_BAD_DIR)/missing/out \
-	  > $(HANDOFF_BAD_DIR)/missing.log 2>&1; then \
-	  cat $(HANDOFF_BAD_DIR)/missing.log; echo "handoff-bad: the collection passed a build without its FF SPEF"; exit 1; \
-	elif grep -q "missing spef_FF view" $(HANDOFF_BAD_DIR)/missing.log && [ ! -e $(HANDOFF_BAD_DIR)/missing/out/cms_tile ]; then \
-	  echo "handoff-bad: the collection failed on the missing SPEF, as it must"; \
-	else cat $(HANDOFF_BAD_DIR)/missing.log; echo "handoff-bad: the missing SPEF case failed for another reason"; exit 1; fi
-	@if tclsh scripts/handoff.tcl cms_tile $(HANDOFF_BAD_DIR)/stale/cms_tile $(HANDOFF_BAD_DIR)/stale/out \
-	  > $(HANDOFF_BAD_DIR)/stale.log 2>&1; then \
-	  cat $(HANDOFF_BAD_DIR)/stale.log; echo "handoff-bad: the collection passed a GDS older than its database"; exit 1; \
-	elif grep -q "gds view .* is older than" $(HANDOFF_BAD_DIR)/stale.log && [ ! -e $(HANDOFF_BAD_DIR)/stale/out/cms_tile ]; then \
-	  echo "handoff-bad: the collection failed on the stale GDS, as it must"; \
-	else cat $(HANDOFF_BAD_DIR)/stale.log; echo "handoff-bad: the stale GDS case failed for another reason"; exit 1; fi

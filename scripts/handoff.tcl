@@ -79,6 +79,19 @@ if {$missing > 0} {
   fail "$missing views missing"
 }
 
+# Refuse a GDS whose inputs changed since it was streamed
+# The flow's stamp of the stream-out hashes its inputs (for the top, the tile's
+# GDS and abstract as well), and this target does not stream again. Its paths
+# are relative to the checkout, which is the current folder.
+set stamp $build_dir/stamps/gds
+if {![file isfile $stamp]} {
+  fail "no stamp $stamp of the GDS stage"
+}
+if {[catch {exec sha256sum --check --quiet $stamp} message]} {
+  regsub -all {\s+} [string trim $message] " " message
+  fail "the inputs of $build_dir/final.gds changed since it was streamed ($message); make the level's GDS again"
+}
+
 # Copy into a fresh folder, then put it in place
 set partial $target.partial
 file delete -force $partial
