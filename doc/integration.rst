@@ -1,0 +1,444 @@
+Integration
+===========
+
+Cobar-CMS reaches the chip as one hard block, ``cobar_cms``, which holds the eight placements of the tile ``cms_tile``,
+the 24 SRAM macros and the top's own logic. You place it once per cluster, with cores 0 to 3 abutting its west edge and
+cores 4 to 7 its east edge, the DMA engine and the APB master on its south side, and your bump array over it. What is
+seen at the ports and in the registers is specified in :doc:`interface`, and this page cites it rather than repeat it.
+
+The top is not signed off. Every figure below names the file or run that it was read from, and `Open items`_ lists
+every miss that still stands.
+
+Outline and pins
+----------------
+
+The floorplan script (``flow/top/floorplan.tcl``, with its settings in ``flow/top/settings.tcl``) derives the outline
+from the tile's abstract and the SRAM macros. Across the cluster, each side of the spine holds an L1 macro, a collar gap
+of about 10 um, a tile and a channel of at most 12 um. Up the cluster, a south strip of 27 um lies below four tiles. The
+outline therefore follows the tile's size, and its figure is the ``SIZE`` line of ``cobar_cms.lef``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 22 38
+
+   * - build
+     - outline (um)
+     - read from
+   * - first-pass route, tile of 22 write-buffer entries
+     - 312.768 x 460.08
+     - ``cobar_cms.lef`` of run top-route-17
+   * - floorplan of commit ``1ca2ddb`` with the tile of 18 entries (63.936 x 95.04 um)
+     - 319.680 x 442.800
+     - ``build/cobar_cms/reports/floorplan.log`` of that build
+   * - final build
+     - to come
+     - ``SIZE`` in ``cobar_cms.lef`` of the hand-off
+
+Pins are placed by side and layer as the table shows. Pins on the west and east edges are on M4 and pins on the south
+edge on M5. The core port of tile K enters beside that tile, over the span of the tile's own ``core_`` pins, and clear of
+the L1 macro's pin edge. Nothing is placed on the north edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 8 8 52
+
+   * - pins
+     - side
+     - layer
+     - count
+     - region
+   * - ``core0_*`` to ``core3_*``
+     - west
+     - M4
+     - 174 each
+     - beside tiles 0 to 3, south to north
+   * - ``core4_*`` to ``core7_*``
+     - east
+     - M4
+     - 174 each
+     - beside tiles 4 to 7, south to north
+   * - ``axi_*``
+     - south
+     - M5
+     - 258
+     - anywhere on the edge
+   * - ``apb_*``
+     - south
+     - M5
+     - 81
+     - anywhere on the edge
+   * - ``scan_*``
+     - south
+     - M5
+     - 84
+     - anywhere on the edge
+   * - ``pclk``, ``rst_n``, ``presetn``
+     - south
+     - M5
+     - 3
+     - anywhere on the edge
+   * - ``clk``
+     - south
+     - M5
+     - 1
+     - within 2 um of the middle of the edge, under the start of the clock trunk
+   * - ``VDD``, ``VSS``
+     - inside
+     - M9
+     - one a bump
+     - see `Supply and bumps`_
+
+The counts were read from the first-pass abstract and add up to its 1,819 signal pins, the same number that the
+floorplan of commit ``1ca2ddb`` places. The positions depend on the final build. In that floorplan the core ports of
+tiles 0 and 4 lie between 29.33 and 122.09 um from the south edge, those of tiles 1 and 5 between 135.31 and 228.07 um,
+tiles 2 and 6 between 241.30 and 334.06 um, and tiles 3 and 7 between 347.28 and 440.04 um, and ``clk`` lies between
+157.84 and 161.84 um from the west corner (``floorplan.log``, the ``PPL-0067`` lines). ``make handoff`` writes
+``pin_map.txt`` beside each abstract, with the outline and each group's side, layer, count and span read back from the
+LEF, so that you can compare your own floorplan with it by script.
+
+Supply and bumps
+----------------
+
+The cluster takes its supply from a bump array at a 50 um pitch over the whole outline, VDD and VSS alternating in a
+checkerboard. ``flow/top/power_grid.tcl`` centres as many columns and rows as fit in the outline (the integer part of
+width and height over 50 um), with VDD at the south-west bump. Under each bump column lies a group of four M9 straps for
+each rail, 2 um wide at a 2.5 um step, the VDD group 0.5 um west of the column's centre line and the VSS group 0.5 um east
+of it. Each bump is a pin of its own rail, 9.5 um wide and 20 um tall, over its own group only, so a bump connects to
+one rail and never to the other. Below M9 the grid runs on M8 (2 um straps at a 6.25 um pitch), M7 (at a 10.8 um pitch,
+down onto the tiles' M6 straps and the spine's M6 grid), M5 and M6 over the top's rows, an M5 grid over every SRAM's M4
+supply pins, and the M1 and M2 rails.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 18 42
+
+   * - build
+     - bumps
+     - read from
+   * - first-pass route
+     - 6 x 9, 27 a rail
+     - ``cobar_cms.lef`` of run top-route-17
+   * - floorplan of commit ``1ca2ddb``
+     - 6 x 8, 24 a rail
+     - ``build/cobar_cms/reports/power_grid.log`` of that build
+
+Your bumps must land on these pins, with the same rail at each. The bump pins are in ``cobar_cms.lef``, and sign-off
+feeds the grid at 20 points across each bump's footprint (four straps at five points 4 um apart), which the flow writes
+to ``build/cobar_cms/power_sources.toml``. The cluster's IR limit counts from the bump to the cells, so any drop in your
+package and bumps comes on top of it. It is 3% per rail at 1.25 times power-virus power, of which the top takes 2.0% and
+the tile 0.4% at the simulated virus power (:doc:`specification`, Power and IR). Sign-off counts every macro as accessed in every cycle, 112 mW in all, and the
+top's own logic power has not been measured yet (see `Open items`_).
+
+Clocks and insertion delay
+--------------------------
+
+``clk`` (900 MHz) and ``pclk`` (100 MHz, asynchronous) each enter on one pin. The cluster's port budgets count from the
+mean clock arrival at its own registers, so your clock must reach the cores' and the DMA engine's registers at the same
+moment. Drive the cluster's ``clk`` pin early by the cluster's insertion delay, which its timing views give.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 10 12 12 12 36
+
+   * - level
+     - pin
+     - SS (ps)
+     - TT (ps)
+     - FF (ps)
+     - read from
+   * - ``cms_tile``
+     - ``clk``
+     - 278.9
+     - 198.4
+     - 151.9
+     - ``build/cms_tile/reports/views_latency_*.rpt``, tile build of 18 entries (database sha256 ``6f76b26d``)
+   * - ``cobar_cms``
+     - ``clk``
+     - from the final build
+     - from the final build
+     - from the final build
+     - ``build/cobar_cms/reports/views_latency_*.rpt`` of the final top build
+   * - ``cobar_cms``
+     - ``pclk``
+     - not measured
+     - not measured
+     - not measured
+     - the views record ``clk`` only
+
+The tile's figure is what the top's clock tree balances to, and you need it only if you time the cluster flat. The
+first-pass route gave 666.6 ps at SS, 500.4 ps at TT and 402.0 ps at FF for the top's ``clk`` (run top-route-17, with the
+tile of 22 entries), which shows the size to expect and is replaced by the final build's figure.
+
+Port budgets
+------------
+
+A budget is the part of the period that lies outside the cluster, counted from the mean clock arrival at the cluster's
+registers. For an input, your register launches at that moment and the data must reach the cluster's pin within the
+maximum. For an output, the cluster has the period less the budget, and your path from the pin to your register, with its
+setup, must fit in the budget. The minimum of 0 means that the cluster meets its own hold with an input that changes just
+after the edge, and that an output may change just after the edge, so your capturing path must cover your register's
+hold. The budgets hold at SS with 5% OCV, 33 ps of setup and 8 ps of hold uncertainty, and with the drivers and loads
+given. They are the locked limits in ``signoff/cobar_cms.limits.toml`` and are applied in
+``constraints/cobar_cms.func.sdc``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 8 16 16 22 14
+
+   * - ports
+     - clock
+     - input max, min
+     - output max, min
+     - driver
+     - load
+   * - ``coreK_*``
+     - ``clk``
+     - 500 ps, 0
+     - 500 ps, 0
+     - BUFx2_ASAP7_75t_R
+     - 4 fF
+   * - ``axi_*``
+     - ``clk``
+     - 610 ps, 0
+     - 610 ps, 0
+     - BUFx4_ASAP7_75t_R
+     - 10 fF
+   * - ``apb_*``
+     - ``pclk``
+     - 4 ns, 0
+     - 4 ns, 0
+     - BUFx2_ASAP7_75t_R
+     - 4 fF
+   * - ``scan_in``, ``scan_out`` 0 to 39
+     - ``clk``
+     - 500 ps, 0 (shift 2 ns)
+     - hold only (shift 2 ns)
+     - BUFx2_ASAP7_75t_R
+     - 4 fF
+   * - ``scan_in[40]``, ``scan_out[40]``
+     - ``pclk``
+     - 500 ps, 0 (shift 2 ns)
+     - hold only (shift 2 ns)
+     - BUFx2_ASAP7_75t_R
+     - 4 fF
+   * - ``rst_n``, ``presetn``
+     -
+     - 1,111 ps and 10 ns to the first synchronizer stage, no hold
+     -
+     - BUFx4_ASAP7_75t_R
+     -
+
+The cores abut the cluster, so their 500 ps covers a core's clock-to-output and its short wire. The DMA engine sits
+across the cluster and gets 610 ps for the longer wire. Because the AXI inputs feed DMA registers and clock-gate
+enables directly, with no register stage at the port, they are the cluster's tightest inputs (see `Open items`_). If
+your drivers are weaker or your loads heavier than in the table, time the cluster again from its netlist and SPEF with
+your own values.
+
+Both SDC files source ``/opt/signoff/sdc.tcl``, the helper installed with the sign-off command, for ``at_mean_arrival``,
+which ties each budget to the mean register clock arrival after the clock tree. In a session without that file, give the
+budgets against ``clk`` at the pin, with each input delay raised and each output delay lowered by the cluster's insertion
+delay at that corner.
+
+Resets
+------
+
+Each clock domain has one reset, asserted asynchronously at the pin and released through a two-flop synchronizer. Keep
+both clocks running while a reset is asserted, and hold ``rst_n`` for at least 4 ``clk`` cycles and ``presetn`` for at
+least 4 ``pclk`` cycles. What each reset does alone is specified in :doc:`interface`, Clocks and resets. For the chip,
+that means the following.
+
+* Reset the cores and the DMA engine with ``rst_n``. Their requests in flight are abandoned without a response.
+* Reset the APB master with ``presetn``. An access in flight is dropped.
+* The two resets may be asserted and released in either order. Every setting (``WINDOW``, ``BAR_MASK`` and the rest) lives
+  in the ``clk`` domain and returns to its reset value with ``rst_n``, so program the settings after ``rst_n`` has been
+  released. An APB access to a ``clk``-domain register before then ends with ``apb_pslverr`` and has no effect, so retry
+  until it completes without it. ``ID`` answers as soon as the ``pclk`` side is out of reset.
+* The core ports raise ``coreK_req_ready`` within 6 ``clk`` cycles after ``rst_n`` rises. With ``WINDOW`` at its reset
+  value of 0, the cluster memory answers at addresses 0 to 0x7FFF until software moves it.
+
+Rules for the DMA engine
+------------------------
+
+The AXI4 port is specified in :doc:`interface`, DMA port. Your DMA engine must keep these rules.
+
+* Use INCR or WRAP bursts with beats of at most 8 bytes. A FIXED burst, a wider beat, or a beat outside the window is
+  answered with SLVERR and has no effect.
+* Never let an INCR burst cross a 4 KB boundary. The port keeps address bits 31 to 12 of the first beat, so such a burst
+  wraps within its page and writes or reads the wrong words without an error.
+* Expect one open write burst and one open read burst at a time. ``axi_awready`` and ``axi_arready`` stay low until the
+  open burst ends.
+* Wait for the B response of a write before you read the same word. The read and write channels have no order between
+  them.
+* Do not rely on exclusive access, cache, protection, QoS or region signals. The port has none and takes their
+  defaults.
+* Finish every write burst whose address was accepted. A BIST start closes the port to new bursts but still takes the
+  W beats of an open one.
+* Make cached copies consistent yourself. The L1 caches are not coherent with DMA, so after a DMA write software must
+  invalidate the lines in the cores' L1 caches (a FLUSH, a barrier release or an APB region flush) before the cores read
+  them.
+
+Memory BIST from software
+-------------------------
+
+Software runs the March C- test of all 24 macros over APB. The registers are specified in :doc:`interface`, Registers and
+Memory BIST.
+
+#. Write 1 to ``BIST_CMD`` (offset 0x024). The write ends with ``apb_pslverr`` if a run is already busy.
+#. Poll ``BIST_STATUS`` (offset 0x028) until bit 0 (busy) is 0 and bit 1 (done) is 1. A run takes about 2,600 ``clk``
+   cycles once the ports are quiet, about 2.9 us.
+#. Read bit 2 (fail). If it is set, ``BIST_FAIL`` (offset 0x02C) names the failing macros: bit K is the L1 data macro of
+   tile K, and bit 8 + 2B + M is macro M of bank B.
+
+During the run the core ports and the AXI port accept no new requests. Afterwards every word of the cluster memory reads
+0 and every L1 line is invalid, so reload the memory before you use it. The fault runs force a fault into each macro's
+model in turn and show that ``BIST_FAIL`` names exactly that macro (:doc:`verification`, BIST fault runs). BIST has not
+been simulated on the top's final netlist (see `Open items`_).
+
+Scan
+----
+
+The cluster has 41 scan chains, each within one clock domain, with ports ``scan_in[40:0]`` and ``scan_out[40:0]``, and
+two controls, ``scan_en`` and ``scan_mode``. In shift mode both controls are 1, both clocks run at 100 MHz, ``scan_mode``
+bypasses the reset synchronizers, and you hold ``rst_n`` and ``presetn`` steady. The constraints time two modes, func
+and shift, and no separate capture mode. In functional mode both controls are 0 and ``scan_out`` must not be sampled.
+Chain numbering and the inversion of chains with an odd number of cells are specified in :doc:`interface`, Scan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 22 46
+
+   * - chains
+     - clock
+     - flops each
+     - read from
+   * - 0 to 31 (chain 4K + J is chain J of tile K)
+     - ``clk``
+     - 1,018 or 1,019
+     - ``build/cms_tile/reports/scan_chains.rpt``, tile build of 18 entries
+   * - 32 to 39
+     - ``clk``
+     - 1,347 or 1,348
+     - ``build/cobar_cms/reports/place.log`` of the top build of commit ``1ca2ddb``
+   * - 40
+     - ``pclk``
+     - 78
+     - same
+
+The chains are stitched by location after placement, so their order comes from the final netlist. The scan shift
+simulation (``make check-scan-tile``, ``make check-scan-top``) shifts through every chain. It passed on an earlier placed
+top with 41 chains and 47,588 flops, and has not run on a routed top.
+
+Hand-off views
+--------------
+
+``make handoff`` collects the views of both levels into ``build/handoff/cms_tile`` and ``build/handoff/cobar_cms``
+(``HANDOFF_DIR`` sets another folder, and ``HANDOFF_LEVELS=cms_tile`` collects the tile alone). Its only prerequisites
+are the flows' view targets, whose stamps decide whether a stage runs again. It checks every other view and fails,
+naming the file, on one that is missing, empty, of the wrong design, older than the level's final database, or, for the
+GDS, streamed from inputs that have changed since. ``make handoff-bad`` shows it failing on a missing SPEF, a stale GDS
+and a changed DEF. Each level's folder gets ``manifest.txt``, with the commit, the sha256 of the final database, and each
+view's file, sha256 and source, and ``pin_map.txt``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 22 30 34
+
+   * - view
+     - files
+     - made by
+     - leaves out
+   * - GDS
+     - ``LEVEL.gds``
+     - stream-out of ``final.def`` with the kit's cell layouts (``make tile-gds``, ``make top-gds``); the top's GDS
+       holds the tile's GDS of its day
+     - the SRAM macros, which are empty cells because the kit ships no layout for ``fakeram7_64x256`` and
+       ``fakeram_256x64``; metal fill
+   * - abstract
+     - ``LEVEL.lef``
+     - ``write_abstract_lef`` at SS from the routed database (``make tile-views``, ``make top-views``)
+     - antenna data; the tile's M6 is obstructed except in the bands kept for the top, and the top's routed shapes are
+       obstructed on M1 to M9
+   * - Liberty
+     - ``LEVEL_SS.lib``, ``_TT``, ``_FF``
+     - ``write_timing_model``, one session a corner, with propagated clocks, extracted parasitics and the functional
+       constraints
+     - power (no leakage or internal power, no supply pins); shift mode; the port drivers, because the views are written
+       without ``set_driving_cell`` so that your drivers are not counted twice; SRAM timing at SS and FF, since the
+       macros have a typical view only (derated by 10%), so every arc of the top through a macro is an estimate
+   * - netlist
+     - ``LEVEL.v``
+     - ``write_verilog`` from the final database
+     - fill and tap cells; supply connections; the tiles and SRAMs are instances of their own views
+   * - SPEF
+     - ``LEVEL_SS.spef``, ``_TT``, ``_FF``
+     - ``extract_parasitics`` with the kit's rules
+     - corner spread: the kit has one rule set, so the three files hold the same values; the top's SPEF stops at the
+       tile and SRAM pins
+   * - SDC
+     - ``LEVEL.func.sdc``, ``LEVEL.shift.sdc``
+     - the committed constraints of each mode
+     - a stand-alone budget reference: they source the sign-off helper (see `Port budgets`_)
+
+The tile's hand-off was collected from a copy of the tile build of 18 entries, with all eleven views, the manifest and
+the pin map written and no stage run again. The top's collection has run only on the first-pass build, which it refuses, because that
+GDS holds the tile of 22 entries and the top's makefile has changed since it was streamed.
+
+Open items
+----------
+
+The table is ``signoff/pending`` at the commit of this page, with one row for each key, or for keys that share one cause.
+The file itself is the authority, and a row leaves it when its check passes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - key
+     - figure
+   * - ``top_size``
+     - top's own logic 37,379 cells and 10,866 flops against 19,000 planned; 55,134 standard cells at global route,
+       17,042 of them buffers; the cluster about 225,700 cells against 211,000 (run top-grt-13)
+   * - ``cobar_cms:slack``
+     - first-pass route: setup -116.8 ps at SS into bank 7's first macro; hold -77.4 ps at SS and -2.3 ps at FF on bank
+       read data; setup -322 ps on ``scan_in[40]`` with that run's constraints (run top-route-17)
+   * - ``cobar_cms:parasitics``
+     - 151 clock-tap and root-delay nets lost from the SPEF's name map (run top-route-17); renamed in the clock tree
+       since, not yet rerun
+   * - ``cobar_cms:electrical``
+     - slew over 320 ps on 964 pins at SS (worst 500 ps), 64 at TT and 30 at FF (run top-route-17); 316 at global route,
+       worst 469.7 ps (run top-grt-13)
+   * - ``cobar_cms:clocks``
+     - port skew at SS 64.7 ps against 55.6 ps on 144 of 1,029 port registers; clock slew at TT up to 166.6 ps against
+       60 ps on 54 register clock pins (run top-route-17)
+   * - ``cobar_cms:exceptions``
+     - 2 of 21 exceptions without a reason that sign-off found (run top-route-17); the reasons are written since, and
+       the row stays until a run on the committed file
+   * - ``cobar_cms:equiv``
+     - the first-pass final netlist is not legal Verilog, with 151 clock nets named like their cells (run top-route-17);
+       fixed in the clock tree, not yet rerun
+   * - ``cobar_cms:rtl``, ``:structure``, ``:crossings``
+     - as ``cobar_cms:equiv``, Yosys cannot read that netlist
+   * - ``cobar_cms:power``
+     - as ``cobar_cms:equiv``, Yosys cannot flatten that netlist for the power simulation
+   * - ``cobar_cms:ir``
+     - no sign-off IR of the top; the floorplan estimate gave 0.95% against 2.0% (run top-place-2)
+   * - ``cobar_cms:gatesim``
+     - not run on the top's final netlist (run top-route-17)
+   * - ``cobar_cms:routing``
+     - 9,374 markers after two iterations, 5,800 of them on the L1 nets (run top-route-17); with every tile pin on the
+       tracks, a trial had 23,249 markers after its first iteration against 28,355 (run top-route-18)
+   * - ``cobar_cms:drc``, ``:lvs``
+     - not run, because the route is not clean (run top-route-17)
+   * - ``flat_timing``
+     - fails on the first pass: 3,159 drivers without parasitics and 151 with part of them; setup -179.7 ps at SS, hold
+       -79.5 ps at SS and -9.1 ps at FF, -7.2 ps across a tile boundary (run top-route-17)
+   * - ``ir_placements``
+     - the top's half is missing; the tile's own drop is 0.21% on VDD and 0.20% on VSS at 4.08 mW (run tile-route-3)
+   * - ``scan_shift_top``
+     - cannot run on the first-pass final netlist; passed on the placed top with 41 chains and 47,588 flops
+
+Two more items bear on integration without a row of their own. The AXI inputs into DMA registers and the core ports of
+``u_tile7`` have setup and hold windows that overlap after the clock tree, which a register stage at the AXI port would
+mend (an RTL change, not made; run record "Top: crossbar change, clock tree, repair and route", section on ``u_tile7``
+and the root delay). The tile keeps 31.9% of its M6 for the top against a third
+(run tile-route-3), which a new tile route must mend.
