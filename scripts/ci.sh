@@ -35,6 +35,7 @@ declare -A commands=(
   [lock]="signoff lock"
   [lint]="make lint"
   [lint_top]="make lint-top"
+  [handoff_bad]="make handoff-bad"
   [bench_tile]="signoff run signoff/cms_tile.toml --only lock,design,bench,coverage,mutants --out $out/bench_tile"
   [bench_top]="signoff run signoff/cobar_cms.toml --only lock,design,bench,coverage,mutants --out $out/bench_top"
   [xcheck]="make xcheck"
@@ -53,10 +54,10 @@ declare -A commands=(
   [top_macro_bad]="make top-macro-bad"
   [ir_placements_bad]="make check-ir-placements-bad CHECKS_BUILD=$out/checks"
 )
-order="lock lint lint_top bench_tile bench_top xcheck xcheck_selftest xcheck_bad bist_faults bist_faults_selftest tile_place tile_check tile_check_bad tile_sdc_bad tile_early top_synth top_early top_floorplan_check top_macro_bad ir_placements_bad"
+order="lock lint lint_top handoff_bad bench_tile bench_top xcheck xcheck_selftest xcheck_bad bist_faults bist_faults_selftest tile_place tile_check tile_check_bad tile_sdc_bad tile_early top_synth top_early top_floorplan_check top_macro_bad ir_placements_bad"
 
 # Run the independent groups side by side
-chain lock lint lint_top &
+chain lock lint lint_top handoff_bad &
 chain bench_tile &
 chain bench_top &
 chain xcheck xcheck_selftest xcheck_bad &
