@@ -17,11 +17,12 @@ set macro_tap_buffer BUFx4_ASAP7_75t_R
 set chain_buffer BUFx2_ASAP7_75t_R
 
 # Spine trunk: repeaters from the clock port up the middle of the spine, one every this many um
-# A stage's delay at SS is mostly the repeater's own, so long stages are faster per um: at 60 um
-# with BUFx12 the far tiles' pins came at about 500 ps, and the top's registers had to wait for them
-# behind seven root buffers (783 ps, trial on the floorplan of this commit).
-set trunk_buffer BUFx16f_ASAP7_75t_R
-set trunk_spacing 120
+# A stage's delay is then mostly the repeater's own, as in the register tree, so the tiles keep
+# their place against the registers at both corners. With BUFx16f every 120 um the far tiles
+# came about 60 ps sooner at SS, but their wire-heavy stages lost less at FF than the tree, and
+# u_tile3 sat 72.6 ps early at SS and 6.7 ps late at FF (trial on the floorplan of this commit).
+set trunk_buffer BUFx12_ASAP7_75t_R
+set trunk_spacing 60
 
 # A bank macro taps a tree net at most this far away, in um, through at most this many delay buffers
 set tap_reach 40

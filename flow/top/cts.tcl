@@ -246,7 +246,25 @@ proc tune_taps {names} {
       if {$error <= 3} break
     }
     $last swapMaster [[ord::get_db] findMaster $best_master]
-    puts [format "cts: %s tap buffer %s, within %.1f ps of its targets" $name $best_master $best_error]
+    set sizes $best_master
+
+    # Size the last chain buffer too where the tap alone falls short
+    if {$best_error > 10 && [llength $cells] > 1} {
+      set previous [lindex $cells end-1]
+      set best_previous [[$previous getMaster] getName]
+      foreach master $::tap_sizes {
+        $previous swapMaster [[ord::get_db] findMaster $master]
+        set error 0
+        foreach corner $::repair_corners target $targets {
+          set error [expr {max($error, abs([pin_clock_arrival $name/clk $corner] - $target))}]
+        }
+        if {$error < $best_error} { set best_error $error; set best_previous $master }
+        if {$error <= 3} break
+      }
+      $previous swapMaster [[ord::get_db] findMaster $best_previous]
+      set sizes [list $best_previous $best_master]
+    }
+    puts [format "cts: %s last buffers %s, within %.1f ps of its targets" $name $sizes $best_error]
   }
   estimate_parasitics -placement
 }
@@ -351,14 +369,14 @@ correct_taps $tiles
 # Delay the tree roots until the latest tile is on time
 # The far tiles arrive late even through their shortest chains, so buffers go
 # in front of both tree roots, one at a time, until the latest tile is at most
-# 5 ps late. Each buffer adds less than the one before, so the count is found
+# 10 ps late. Each buffer adds less than the one before, so the count is found
 # by measuring. The other tiles' chains are then lengthened to match.
 set root_buffers 0
 set late [tile_lateness]
 puts [format "cts: latest tile %.1f ps late at SS" $late]
 lassign [split [lindex $root_pins 0] /] root_inst
 set location [lmap value [lrange [[[$block findInst $root_inst] findITerm A] getAvgXY] 1 2] { expr {$value / 1000.0} }]
-while {$late > 5 && $root_buffers < $root_delay_limit} {
+while {$late > 10 && $root_buffers < $root_delay_limit} {
   set before [lmap corner $repair_corners { pin_clock_arrival [lindex $root_pins 0] $corner }]
   insert_buffer -buffer_cell $macro_tap_buffer -load_pins $root_pins -location $location \
     -buffer_name root_delay_$root_buffers -net_name root_delay_net_$root_buffers
@@ -528,7 +546,8 @@ foreach corner $repair_corners {
   set groups {}
   foreach sink $sink_pins {
     lassign $sink inst pin
-    dict lappend groups top_registers [pin_clock_arrival $pin $corner]
+    if {[catch {pin_clock_arrival $pin $corner} time]} continue
+    dict lappend groups top_registers $time
   }
   foreach tile $tiles {
     dict lappend groups tile_registers [expr {[pin_clock_arrival $tile/clk $corner] + [tile_latency $corner]}]
