@@ -126,11 +126,15 @@ $(TOP_BUILD)/6_1_hold.odb: $(TOP_BUILD)/stamps/hold_eco
 	$(TOP_BACKEND_OPENROAD) -log $(TOP_BUILD)/reports/hold_eco.log flow/top/hold_eco.tcl
 
 # Slew, capacitance and fanout on the global routes that detailed routing
-# reads, each corner alone
+# reads, each corner alone, the three side by side on four threads each
 $(TOP_BUILD)/reports/grt_electrical.rpt: $(TOP_BUILD)/stamps/grt_check
-	for corner in SS TT FF; do \
-	  CHECK_CORNER=$$corner $(TOP_BACKEND_OPENROAD) -log $(TOP_BUILD)/reports/grt_check_$$corner.log flow/top/grt_check.tcl || exit 1; \
-	done
+	pids=""; for corner in SS TT FF; do \
+	  CHECK_CORNER=$$corner TOP_BUILD=$(TOP_BUILD) TOP_TILE_DIR=$(TOP_TILE_DIR) FLOW_THREADS=4 \
+	    openroad -no_init -no_splash -exit -log $(TOP_BUILD)/reports/grt_check_$$corner.log flow/top/grt_check.tcl \
+	    > /dev/null 2>&1 & pids="$$pids $$!"; \
+	done; \
+	failed=0; for pid in $$pids; do wait $$pid || failed=1; done; \
+	if [ $$failed -ne 0 ]; then grep -h "Error\|violators" $(TOP_BUILD)/reports/grt_check_*.log; exit 1; fi
 	cat $(foreach corner,SS TT FF,$(TOP_BUILD)/reports/grt_electrical_$(corner).rpt) > $@
 
 # Detailed routing is most of the top's run time and nothing else of the flow
