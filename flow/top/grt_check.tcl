@@ -26,13 +26,15 @@ if {$corner eq "TT"} {
 }
 
 # Report the worst pin of each kind
-# A kind without a limit prints no section, and is taken as a failure.
+# A kind without a limit prints no section, and is taken as a failure. The
+# top sets no fanout limit, and neither Liberty nor the sign-off constraints
+# have one, so fanout is reported where a limit exists but not required.
 set report $report_dir/grt_electrical_$corner.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -digits 4 -no_line_splits > $report
 set channel [open $report]
 set worst [read $channel]
 close $channel
-foreach kind {slew capacitance fanout} {
+foreach kind {slew capacitance} {
   if {![regexp -nocase "max $kind" $worst]} {
     error "grt check at $corner: no max $kind limit found in $report"
   }
