@@ -133,8 +133,17 @@ def main():
     parser.add_argument("--out", default=None)
     args = parser.parse_args()
 
-    present = [(stage, os.path.join(args.build, file)) for stage, file in STAGES
-               if os.path.exists(os.path.join(args.build, file))]
+    # Take the stages in order while each database is newer than the one before,
+    # so that a stage left from an earlier build is not counted
+    present = []
+    for stage, file in STAGES:
+        path = os.path.join(args.build, file)
+        if not os.path.exists(path):
+            continue
+        if present and os.path.getmtime(path) < os.path.getmtime(present[-1][1]):
+            print(f"cell_origin: {path} is older than {present[-1][1]}, so it and the later stages are left out")
+            break
+        present.append((stage, path))
     if not present or present[0][0] != "synthesis":
         fail(f"no synthesized netlist in {args.build}")
     print(f"cell_origin: stages found: {', '.join(stage for stage, _ in present)}")
