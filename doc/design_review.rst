@@ -128,3 +128,103 @@ Second review of the plan
      - A release needs at least one tile in the mask, so a zero mask disables barriers. Only tiles in the mask count as
        pending, so a BARRIER sent under a zero mask does not block later mask writes.
      - ``test=bist`` (region flush and BIST run with the mask at 0, and a BARRIER that waits under it); message model
+
+Review of the first full pass
+-----------------------------
+
+The first full pass (runs tile-route-3 and top-route-17) was reviewed against the requirements, with its reports. The
+floorplan, grid and clock-structure changes that followed were reviewed once more, against the requirements and the
+change alone (rows 24 to 28).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 28 24
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 16
+     - The top's clock tree was not designed from the floorplan: the tiles hung on the register tree's own trunk at the
+       south edge, ``u_tile7`` came 95.1 ps late at SS and 62.9 ps at FF, so its core ports got hold buffers that then
+       missed setup, and clock slew at TT reached 166.6 ps.
+     - high
+     - A spine trunk of repeaters every 60 um from the clock port, under the middle of the spine, up to the last row of
+       tiles; each tile branches from the trunk node that fits it best; root delay in front of the register tree by
+       measurement until the latest tile is on time; each tap's last buffer sized to trim it; clock pins held to 90 ps at
+       SS in the flow and to 60 ps at TT at global route.
+     - ``cts_taps.rpt``, ``cts_latency.rpt`` and ``cts_skew.rpt`` of the top's clock tree (``runs/top_route.rst``,
+       Clock structure); global-route electrical check at TT
+   * - 17
+     - AXI4 inputs reach DMA registers and clock-gate enables through logic, so their setup and hold windows overlap
+       after the tree (runs top-hold-5, -7 and -8).
+     - high
+     - A register stage at the AXI4 port (:doc:`interface`, DMA port).
+     - bench at the top; port paths at SS and FF after the next top build
+   * - 18
+     - The spine is too dense to route: 61.2% standard-cell utilization in a 32.4 um logic column, and 23,249 markers
+       after the first route iteration, mostly M2 end-of-line and M2 to M5 spacing and shorts between cells.
+     - high
+     - A 46.656 um logic column at a placement density of 0.5 with a site of padding on either side of each cell, and M7
+       straps at 10.8 um instead of 5.4 um.
+     - placed density of the column and the detailed route (``runs/top_route.rst``)
+   * - 19
+     - The top repairs slew on placement parasitics only: 316 slew misses at SS at global route and 964 after routing.
+     - medium
+     - Repair on the global routes in the first repair round, and an electrical check of the route's input database at
+       SS, TT and FF that stops the flow before detailed routing.
+     - ``make top-grt-check``
+   * - 20
+     - The cluster is about 225,700 cells against 211,000.
+     - medium
+     - Buffer trees before placement only for nets of over 1,000 loads; ``WB_ENTRIES`` set once more, to 18.
+     - ``runs/size.rst``; ``scripts/cell_origin.py``
+   * - 21
+     - The tile keeps 31.9% of its M6 for the top, against a third.
+     - medium
+     - The bands are laid from the top edge down and the outline's height steps by 4.32 um.
+     - ``make tile-check`` (33.3%)
+   * - 22
+     - Flat timing loses the tile's hold margin across its boundary (-7.2 ps at FF, ``core5_req_addr[26]`` into
+       ``u_tile5``).
+     - medium
+     - Tiles within 10 ps of their targets at both corners, and the flat run with the parasitics of every level.
+     - ``make check-flat-timing`` on the routed top
+   * - 23
+     - Some of the project's checks cannot show what they claim: IR per placement read one row per tile, the scan shift
+       ran both clocks from one source, the four-state check turned an unknown select into the default branch, the
+       skew report counted tile clock pins without the tiles' latency, and the macro check had never fired.
+     - medium
+     - Each check reworked (see :doc:`verification`).
+     - ``make check-ir-placements-bad``, ``make check-scan-top-placed-bad``, ``make xcheck-bad``, ``make top-macro-bad``;
+       ``cts_skew.rpt``
+   * - 24
+     - The tiles' trunk and the register tree share only the clock port, so every path between a tile and the top pays
+       the 5% derates on about 700 ps of clock path on each side, about 70 ps in all, where the old taps shared the
+       tree's own trunk.
+     - medium
+     - None yet. The root delay that puts the registers after the tiles cannot be shared with them.
+     - setup and hold of the tile-to-top paths in the top's sign-off
+   * - 25
+     - Wire-heavy trunk stages lose less delay at FF than the buffer-heavy register tree, so a tile fitted at SS is off at
+       FF: with BUFx16f every 120 um, ``u_tile3`` sat 72.6 ps early at SS and 6.7 ps late at FF.
+     - high
+     - Trunk stages of BUFx12 every 60 um, whose delay is mostly the repeater's own, as in the tree.
+     - ``cts_taps.rpt`` of the top's clock tree
+   * - 26
+     - At 10.8 um the M7 pairs land half as often on the tiles' M6 straps, and no IR figure had been taken at that pitch.
+     - medium
+     - The floorplan estimate was run again at 10.8 um.
+     - ``make top-ir``: 1.17% on VDD against 2.0%
+   * - 27
+     - Neither Liberty nor the flow gives the ratio between clock slew at SS and at TT, so holding 90 ps at SS may not
+       give 60 ps at TT.
+     - low
+     - The global-route check holds clock pins to 60 ps at TT itself.
+     - ``make top-grt-check``
+   * - 28
+     - 18 write-buffer entries is neither the plan's 16 nor a point that the workload run has measured.
+     - low
+     - The workload run was made at 8 and 16 entries (throughput goals met at both), and the bench at 18 runs in CI.
+     - ``runs/size.rst``

@@ -106,6 +106,17 @@ Every clock-gate enable is forced on while its domain's reset is asserted, so ga
 
 Clock gates are ``ICGx2_ASAP7_75t_R`` cells behind the wrapper ``cms_clock_gate``, with the test enable on ``scan_en``.
 
+The top's ``clk`` distribution is built in three parts. The clock port sits on the south edge under the middle of the
+spine. A trunk of BUFx12 repeaters, one every 60 um, runs from the port up the middle of the spine to the height of the
+last row of tiles. Each tile's clock pin branches off the trunk node that suits it best, through a chain of BUFx12 with a
+repeater at least every 50 um, so that the tile's registers (its pin plus the tile's own latency, about 279 ps at SS and
+152 ps at FF) meet the top's registers. The top's registers and clock gates hang on a tree from the stock tree builder,
+rooted at the port, behind delay buffers that hold it back until the farthest tile, which the trunk reaches last, is on
+time. Trunk stages are kept short, so that their delay is mostly the repeaters' own, as in the tree: long stages of wire
+lose less delay at FF than the tree does, and a tile fitted at SS then arrives late at FF. Each SRAM clock pin hangs on a
+chain from a nearby tree net (an L1 macro from its tile's clock net), about 50 ps before the registers that launch its
+inputs.
+
 Tile
 ----
 
@@ -207,7 +218,9 @@ Floorplan
 ---------
 
 The cluster is two columns of four tiles around a central spine, with the DMA port, APB registers, BIST controller and
-reset synchronizers in a strip along the south edge. Each L1 macro stands on its tile's outer side with its pin edge facing
+reset synchronizers in a strip along the south edge. The spine's logic column between the two bank columns is 46.656 um
+wide, and the top's cells are placed at a density of 0.5 with a site of padding on either side of each, so that detailed
+routing finds room for pin access on M2 and M3. Each L1 macro stands on its tile's outer side with its pin edge facing
 the tile, with its collar in a gap of about 10 um. The spine has two columns of eight bank macros with their pin edges
 facing the centre, and bank ``b``'s two macros are on the same row as its controller. The crossbar core and the barrier unit
 sit at the middle of the spine's height.
@@ -219,8 +232,9 @@ Power and IR
 ------------
 
 The supply enters from bumps at a 50 um pitch over the whole cluster, VDD and VSS alternating in a checkerboard. Each bump
-column has a VDD and a VSS strap on M9 under it. M7 straps drop to the tiles' M6 straps and to the spine grid, and every
-macro has an M5 grid over its M4 supply pins.
+column has a VDD and a VSS strap on M9 under it. M7 straps, a VDD and VSS pair every 10.8 um, drop to the tiles' M6 straps
+and to the spine grid, and every macro has an M5 grid over its M4 supply pins. At that pitch M7 keeps about five sixths of
+its tracks for signals, and the floorplan's estimate of the top's drop is 1.17% against its 2.0%.
 
 The limit is 3% per rail at 1.25 times the power-virus power. Static drop scales with current, so at the simulated virus
 power the limit is 3% / 1.25 = 2.4%. It is shared as 2.0% for the top (bump to tile pin and to top cells) and 0.4% for the
@@ -245,6 +259,19 @@ launch their inputs, which turns the hold requirement into about 8 ps of minimum
 Size
 ----
 
-The planned size is about 211,000 cells as placed: eight tiles of about 24,000 and a top of about 19,000 of its own. The
-counts measured at synthesis and at the first placement, and the value of ``WB_ENTRIES`` chosen from them, are recorded in
-the run records (see the README's results table).
+The planned size was about 211,000 cells as placed: eight tiles of about 24,000 and a top of about 19,000 of its own.
+The measured sizes differ from both, for these reasons.
+
+The tile has 19,395 routed cells at 18 write-buffer entries (without its 1,046 taps): 4,074 scan flops, 9,785 logic
+cells, 97 clock gates and 5,438 buffers and inverters of the clock tree, hold and timing repair. The 64 lines of tags and
+valid bits held in flops, each compared with the flush descriptor in one cycle, and the write buffer, at about 480 routed
+cells an entry, make up most of it.
+
+The top has 51,280 cells before detailed routing, 37,370 of them from synthesis. The crossbar alone synthesizes to about
+21,400 cells: nine masters of 64-bit data with credit buffers of six entries, and eight banks of arbiters, multiplexers and
+pipeline registers, which the plan's 19,000 did not allow for. Timing repair, port buffers, the clock tree and hold
+repair add about 13,900 more (``runs/size.rst``).
+
+``WB_ENTRIES`` was set to 18 from the first full pass, to bring the cluster nearest 211,000. The top has since lost about
+4,300 buffers that the flow had put on every net before placement, and an entry costs more cells than estimated, so the
+cluster has about 206,400 cells, 2.2% under the plan.

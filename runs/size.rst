@@ -98,3 +98,76 @@ One entry costs about 390 routed cells in the tile (342 synthesized, with the sc
 or 3,120 in the cluster. ``WB_ENTRIES`` is set to 22 in ``rtl/cms_pkg.sv``, which comes nearest 211,000. The tile is
 rebuilt from synthesis with it, and the counts of the next routed tile and of the top after its clock tree replace
 these projections.
+
+Third choice, from the first full pass
+--------------------------------------
+
+The first full pass counted about 225,700 cells: eight tiles of 21,319 routed cells at 22 entries (tile-route-3) and
+55,134 top cells at global route (top-grt-13), all without taps and end caps. ``WB_ENTRIES`` was set to 18 in commit
+``6cc5c32`` from those counts, an entry's cost of about 390 routed cells and a top about 2,000 cells smaller.
+
+The workload run gives its throughput figures at far fewer entries than that, so it does not bound the choice from below.
+It was run at 8 and at 16 entries (``signoff run signoff/cobar_cms.toml --only lock,design,bench`` on the commit before
+the change with only the parameter set, 730 s and 738 s):
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``WB_ENTRIES``
+     - load hits per cycle
+     - stores per cycle
+     - bank accesses per cycle
+   * - 8
+     - 1.00
+     - 1.00
+     - 8.00
+   * - 16
+     - 1.00
+     - 1.00
+     - 8.00
+   * - 18 (tile sign-off, tile-route-4)
+     - 1.00
+     - 1.00
+     - 8.00
+
+The tile rebuilt at 18 entries (tile-route-4) has 19,395 routed cells without its 1,046 taps, so an entry costs about 481
+routed cells, more than the 390 first estimated. The top was rebuilt on that tile (top-place-13 to top-hold-9), and
+``scripts/cell_origin.py`` counts its cells by the stage that put each one in, comparing the stage databases by
+instance name:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - cells
+     - what they are
+   * - synthesis
+     - 37,370
+     - the logic, 10,866 flops among them (u_xbar 21,381, u_dma 2,443, each bank 830, each L1 wrapper 510)
+   * - placement
+     - 5,032
+     - port buffers (1,811), slew and wire-length repair (2,852), the buffer trees of the reset and scan enable (346)
+   * - clock tree and taps
+     - 2,588
+     - tree buffers, 991 dummy loads that the tree builder adds to balance its leaves, the spine trunk and the tile and
+       SRAM taps
+   * - repair after the tree
+     - 4,359
+     - 3,379 hold buffers and 976 slew and wire-length buffers
+   * - global route
+     - 639
+     - slew repair on the routes and setup repair
+   * - hold ECO
+     - 1,292
+     - delay cells
+   * - total
+     - 51,280
+     -
+
+Before placement, the flow had buffered every net by gain. On the nets other than the resets and the scan enable that put
+in 6,506 buffers where repair after placement needs about 2,300, so the pass now keeps only the trees of nets with more
+than 1,000 loads (346 buffers). The top placed with 42,402 cells against 46,710 (trial top-place-11) with the same setup
+slack. The tree builder's 991 dummy loads are a second avoidable cause, not removed in this build.
+
+With eight tiles of 19,395 cells and the top's 51,280, the cluster has about 206,400 cells, 2.2% under 211,000. At 19
+entries it would have had about 210,300. The parameter stays at 18, as set, and the specification gives the difference.
