@@ -11,30 +11,52 @@ CHECKS_PYTHON := python3
 SIGNOFF_TILE_TARGETS ?= tile-final
 SIGNOFF_TOP_TARGETS ?= top-place top-final top-gds top-views
 
-.PHONY: signoff signoff-tile signoff-top signoff-checks
+.PHONY: signoff signoff-tile signoff-top signoff-checks signoff-tile-flow signoff-top-flow signoff-top-rtl
 .PHONY: check-scan-tile check-scan-top check-flat-timing check-ir-placements check-layout-targets
 .PHONY: check-scan-bad check-flat-timing-bad check-ir-placements-bad check-layout-targets-bad check-bad
 .PHONY: check-scan-top-bad check-scan-top-placed check-scan-top-placed-bad
 
 # Every level from a clean checkout to GDS, sign-off at each, then the scripts
 # Each level runs in a make of its own, so that the top's makefile finds the
-# tile views built the step before. The tile is signed off into the default
-# folder, where the top's check of the levels looks for it. Make stops at the
-# first step that fails.
+# tile views built the step before. Once the tile has its views, its sign-off
+# and the top's checks of the RTL alone run beside the top's flow, each on a
+# pinned number of cores. The tile is signed off into the default folder,
+# where the top's check of the levels looks for it. Make stops at the first
+# step that fails, after the steps beside it have ended. Each step's wall time
+# goes to build/signoff_times.txt.
+SIGNOFF_TILE_CORES ?= 4
+SIGNOFF_TOP_CORES ?= 12
+SIGNOFF_TIMES := build/signoff_times.txt
+TIMED = sh scripts/timed.sh $(SIGNOFF_TIMES)
+
 signoff:
-	$(MAKE) signoff-tile
-	$(MAKE) signoff-top
-	$(MAKE) signoff-checks
+	mkdir -p build
+	rm -f $(SIGNOFF_TIMES)
+	$(TIMED) tile_flow $(MAKE) signoff-tile-flow
+	$(TIMED) tile_signoff $(MAKE) signoff-tile > build/signoff_tile.log 2>&1 & tile=$$!; \
+	$(TIMED) top_rtl_checks $(MAKE) signoff-top-rtl > build/signoff_top_rtl.log 2>&1 & rtl=$$!; \
+	$(TIMED) top_flow $(MAKE) signoff-top-flow; flow=$$?; \
+	wait $$tile; tile=$$?; wait $$rtl; rtl=$$?; \
+	echo "signoff: top flow $$flow, tile sign-off $$tile, top RTL checks $$rtl"; \
+	[ $$flow -eq 0 ] && [ $$tile -eq 0 ] && [ $$rtl -eq 0 ]
+	$(TIMED) top_signoff $(MAKE) signoff-top
+	$(TIMED) own_scripts $(MAKE) signoff-checks
+	cat $(SIGNOFF_TIMES)
+
+signoff-tile-flow:
+	for target in $(SIGNOFF_TILE_TARGETS); do $(MAKE) $$target || exit 1; done
 
 signoff-tile:
-	for target in $(SIGNOFF_TILE_TARGETS); do $(MAKE) $$target || exit 1; done
-	signoff run signoff/cms_tile.toml
+	signoff run signoff/cms_tile.toml -j $(SIGNOFF_TILE_CORES)
+
+signoff-top-rtl:
+	signoff run signoff/cobar_cms.toml --only lock,design,bench,coverage,mutants -j 2 --out build/signoff/cobar_cms_rtl
+
+signoff-top-flow:
+	for target in $(SIGNOFF_TOP_TARGETS); do $(MAKE) $$target || exit 1; done
 
 signoff-top:
-	for target in $(SIGNOFF_TOP_TARGETS); do $(MAKE) $$target || exit 1; done
-	signoff run signoff/cobar_cms.toml
-
-signoff-checks: check-scan-tile check-scan-top check-flat-timing check-ir-placements check-layout-targets
+	signoff run signoff/cobar_cms.toml -j $(SIGNOFF_TOP_CORES)
 
 # Scan shift through every chain of the signed-off netlists
 check-scan-tile:
