@@ -256,13 +256,48 @@ AXI defaults.
 * A FIXED burst, a beat size over 8 bytes, or a beat outside the window is answered with SLVERR (``2'b10``). Such a write
   beat is consumed and writes nothing, such a read beat returns data 0, and ``axi_bresp`` is SLVERR if any beat of the
   burst failed.
-* The port serves one write burst and one read burst at a time. ``axi_awready`` is high when no write burst is open, and
-  ``axi_arready`` when no read burst is open. ``axi_bvalid`` rises once every beat of the burst has been written to its
-  bank. Read data is returned in order, with ``axi_rlast`` on the last beat and the burst's ID.
+* The port serves one write burst and one read burst at a time. A write burst is open from the cycle after its AW is
+  accepted to the cycle after its B response is taken, and a read burst from the cycle after its AR is accepted to the
+  cycle after its last R beat is taken. While no write burst is open, ``axi_awready`` is high in every second cycle, and
+  ``axi_arready`` likewise while no read burst is open. ``axi_bvalid`` rises once every beat of the burst has been
+  written to its bank. Read data is returned in order, with ``axi_rlast`` on the last beat and the burst's ID.
+* W beats of the open burst are accepted from the second cycle after its AW, one per cycle while the banks keep up.
+  ``axi_wready`` can be low for a cycle between beats, and before the last beat, even with room in the port.
 * There is no order between the read and write channels. A read that is issued after the B response of a write to the same
   word returns the written data.
 * ``axi_rready`` may be held low for any time. The port issues a read to the banks only when its read buffer has room for
   the answer.
+
+Every AXI input is captured in a register at the port. ``axi_bready`` and ``axi_rready`` also select the next state of a
+few registers, because a response must not be given twice. Every ready, valid, ID and B response leaves from a register,
+and the read data, ``axi_rresp`` and ``axi_rlast`` leave from registers through one 2-to-1 select. The stage adds these
+cycles to each channel:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 60 28
+
+   * - channel
+     - what the register stage does
+     - cycles added
+   * - AW
+     - the accepted address opens the burst one cycle later, so the first W beat can be accepted 2 cycles after AW
+     - 1
+   * - W
+     - the accepted beat enters the write buffer one cycle later
+     - 1
+   * - B
+     - ``axi_bvalid`` rises as before; the next AW can be accepted from the second cycle after B is taken
+     - 0 (1 to the next AW)
+   * - AR
+     - the accepted address opens the burst one cycle later
+     - 1
+   * - R
+     - each beat passes a two-entry output stage
+     - 1 (1 to the next AR)
+
+The stage therefore adds 2 cycles to a single-beat write, from AW to B with the W beat offered together with AW, and 2
+cycles to a single-beat read, from AR to its R beat.
 
 Registers
 ---------

@@ -72,7 +72,7 @@ axis.
      - arrival tree, release and broadcast of invalidations
    * - DMA port
      - ``cms_dma``
-     - AXI4 slave, crossbar master 8
+     - AXI4 slave with a register stage at the port, crossbar master 8
    * - BIST
      - ``cms_bist``
      - March C- over all 24 macros
@@ -99,10 +99,11 @@ asynchronous one. The synchronized ``clk`` reset is distributed as an ordinary t
 each tile's boundary. The top registers it once more beside each of its own units (each L1 wrapper, each bank with its
 two wrappers, the crossbar, the barrier unit, the BIST controller and the register file), and the DMA port keeps a
 registered copy of its own. The whole ``clk`` domain therefore leaves reset in the same cycle, and no register drives
-the reset of the entire domain. The core and AXI ready signals and the AXI responses follow these copies alone, which
-keeps the reset tree off every path to an output port, so the ports close in the fourth cycle after ``rst_n`` falls. The
-tile's response register also takes the synchronized reset directly, so that no core response leaves in that cycle.
-Every clock-gate enable is forced on while its domain's reset is asserted, so gated registers are reset too.
+the reset of the entire domain. The core ready signals follow these copies alone, and the AXI ready and valid signals
+leave from registers of the DMA port that take the synchronized reset, which keeps the reset tree off every path to an
+output port, so the ports close in the fourth cycle after ``rst_n`` falls. The tile's response register also takes the
+synchronized reset directly, so that no core response leaves in that cycle. Every clock-gate enable is forced on while
+its domain's reset is asserted, so gated registers are reset too.
 
 Clock gates are ``ICGx2_ASAP7_75t_R`` cells behind the wrapper ``cms_clock_gate``, with the test enable on ``scan_en``.
 

@@ -68,27 +68,48 @@ module cms_dma
   output logic                      cfg_idle
 );
 
-  localparam logic [1:0] RESP_OKAY = 2'b00;
-  localparam logic [1:0] RESP_SLVERR = 2'b10;
   localparam int CREDIT_BITS = $clog2(XBAR_DEPTH + 1);
   localparam int SPACE_BITS = $clog2(READ_BUFFER_DEPTH + 1);
+  localparam int WRITE_BUFFER_DEPTH = 3;
+  localparam int USED_BITS = $clog2(WRITE_BUFFER_DEPTH + 1);
 
   logic                      run_q;
-  logic                      read_valid;
+
+  // Port stage
+  logic                      awready_q;
+  logic                      wready_q;
+  logic                      arready_q;
+  logic                      aw_take_q;
+  logic [3:0]                aw_id_q;
+  logic [31:0]               aw_addr_q;
+  logic [7:0]                aw_len_q;
+  logic [2:0]                aw_size_q;
+  logic [1:0]                aw_burst_q;
+  logic                      w_take_q;
+  logic [63:0]               w_data_q;
+  logic [7:0]                w_strb_q;
+  logic                      ar_take_q;
+  logic [3:0]                ar_id_q;
+  logic [31:0]               ar_addr_q;
+  logic [7:0]                ar_len_q;
+  logic [2:0]                ar_size_q;
+  logic [1:0]                ar_burst_q;
+  logic                      b_take_q;
+  logic                      r_last_take_q;
 
   // Write side
   logic                      write_busy_q;
-  logic                      write_open_q;
-  logic [7:0]                write_left_q;
+  logic [8:0]                write_beats_q;
+  logic [USED_BITS-1:0]      write_used_q;
   logic [3:0]                write_id_q;
   logic                      write_error_q;
   logic [8:0]                ack_pending_q;
   logic                      bvalid_q;
-  logic                      aw_fire;
-  logic                      w_fire;
-  logic                      b_fire;
+  logic                      b_due;
   logic                      w_valid;
+  /* verilator lint_off UNUSEDSIGNAL */
   logic                      w_full;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic [63:0]               w_data;
   logic [7:0]                w_strb;
   logic                      write_active;
@@ -96,6 +117,10 @@ module cms_dma
   logic [WORD_ADDR_BITS-1:0] write_word;
   logic                      write_drop;
   logic                      write_pop;
+  logic                      write_busy_next;
+  logic [8:0]                write_beats_next;
+  logic [USED_BITS-1:0]      write_used_next;
+  logic                      write_room;
 
   // Read side
   logic                      read_busy_q;
@@ -104,14 +129,19 @@ module cms_dma
   logic [3:0]                read_id_q;
   logic [SPACE_BITS-1:0]     read_space_q;
   logic [SPACE_BITS-1:0]     read_pending_q;
-  logic                      ar_fire;
-  logic                      r_fire;
+  logic                      read_valid;
   logic                      read_active;
   logic                      read_beat_ok;
   logic [WORD_ADDR_BITS-1:0] read_word;
   logic                      read_error_beat;
   logic                      read_take;
+  logic                      read_pop;
+  logic                      read_room;
+  logic                      read_busy_next;
   logic                      r_error;
+  logic [63:0]               r_data;
+  logic                      r_head_error;
+  logic                      r_head_last;
   /* verilator lint_off UNUSEDSIGNAL */
   logic                      read_full;
   /* verilator lint_on UNUSEDSIGNAL */
@@ -127,56 +157,109 @@ module cms_dma
   logic                      prefer_write_q;
   logic                      request_clk;
 
-  // Hold the ports closed for one cycle beyond the domain reset, as the tiles do
+  // Hold the engine in reset for one cycle beyond the domain reset, as the
+  // tiles do. The port registers below take rst_n itself, so they close and
+  // open in the same cycles as this copy.
   always_ff @(posedge clk) begin
     run_q <= rst_n;
   end
 
-  assign aw_fire = axi_awvalid & axi_awready;
-  assign w_fire = axi_wvalid & axi_wready;
-  assign b_fire = axi_bvalid & axi_bready;
-  assign ar_fire = axi_arvalid & axi_arready;
-  assign r_fire = axi_rvalid & axi_rready;
+  // Capture every AXI input in a free-running register
+  // A transfer is the valid seen together with the registered ready that the
+  // master saw, and is taken inside one cycle later without fail.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      aw_take_q <= 1'b0;
+      aw_id_q <= '0;
+      aw_addr_q <= '0;
+      aw_len_q <= '0;
+      aw_size_q <= '0;
+      aw_burst_q <= '0;
+      w_take_q <= 1'b0;
+      w_data_q <= '0;
+      w_strb_q <= '0;
+      ar_take_q <= 1'b0;
+      ar_id_q <= '0;
+      ar_addr_q <= '0;
+      ar_len_q <= '0;
+      ar_size_q <= '0;
+      ar_burst_q <= '0;
+      b_take_q <= 1'b0;
+      r_last_take_q <= 1'b0;
+    end else begin
+      aw_take_q <= axi_awvalid & awready_q;
+      aw_id_q <= axi_awid;
+      aw_addr_q <= axi_awaddr;
+      aw_len_q <= axi_awlen;
+      aw_size_q <= axi_awsize;
+      aw_burst_q <= axi_awburst;
+      w_take_q <= axi_wvalid & wready_q;
+      w_data_q <= axi_wdata;
+      w_strb_q <= axi_wstrb;
+      ar_take_q <= axi_arvalid & arready_q;
+      ar_id_q <= axi_arid;
+      ar_addr_q <= axi_araddr;
+      ar_len_q <= axi_arlen;
+      ar_size_q <= axi_arsize;
+      ar_burst_q <= axi_arburst;
+      b_take_q <= axi_bready & bvalid_q;
+      r_last_take_q <= axi_rready & axi_rvalid & axi_rlast;
+    end
+  end
 
-  // Accept new bursts only when idle and not closed by the BIST. The ports
-  // follow the local reset copy alone, which keeps the reset tree off the
-  // paths to the output ports.
-  assign axi_awready = run_q & ~write_busy_q & ~cfg_close;
-  assign axi_arready = run_q & ~read_busy_q & ~cfg_close;
-  assign axi_wready = run_q & write_open_q & ~w_full;
+  // Decide each ready one cycle ahead
+  // A ready that was high may have let a transfer through that the capture
+  // register shows only in the next cycle. AW and AR therefore stay low for
+  // the cycle after each high cycle, and W counts a beat that may be in
+  // flight against both the burst length and the buffer space.
+  assign write_busy_next = aw_take_q | (write_busy_q & ~b_take_q);
+  assign read_busy_next = ar_take_q | (read_busy_q & ~r_last_take_q);
+  assign write_beats_next = aw_take_q ? {1'b0, aw_len_q} + 9'd1 : write_beats_q - {8'd0, w_take_q};
+  assign write_used_next = write_used_q + USED_BITS'(w_take_q) - USED_BITS'(write_pop);
+  assign write_room = ({1'b0, write_used_next} + (USED_BITS + 1)'(wready_q)) < (USED_BITS + 1)'(WRITE_BUFFER_DEPTH);
 
-  // Count W beats from AWLEN; WLAST is not checked
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      awready_q <= 1'b0;
+      wready_q <= 1'b0;
+      arready_q <= 1'b0;
+    end else begin
+      awready_q <= ~cfg_close & ~awready_q & ~write_busy_next;
+      wready_q <= (write_beats_next > {8'd0, wready_q}) & write_room;
+      arready_q <= ~cfg_close & ~arready_q & ~read_busy_next;
+    end
+  end
+
+  assign axi_awready = awready_q;
+  assign axi_wready = wready_q;
+  assign axi_arready = arready_q;
+
+  // Open one write burst per AW; WLAST is not checked
   always_ff @(posedge clk) begin
     if (!run_q) begin
       write_busy_q <= 1'b0;
-      write_open_q <= 1'b0;
-      write_left_q <= '0;
+      write_beats_q <= '0;
+      write_used_q <= '0;
       write_id_q <= '0;
-    end else if (aw_fire) begin
-      write_busy_q <= 1'b1;
-      write_open_q <= 1'b1;
-      write_left_q <= axi_awlen;
-      write_id_q <= axi_awid;
     end else begin
-      if (b_fire) begin
-        write_busy_q <= 1'b0;
-      end
-      if (w_fire) begin
-        write_open_q <= (write_left_q != 8'd0);
-        write_left_q <= write_left_q - 8'd1;
+      write_busy_q <= write_busy_next;
+      write_beats_q <= write_beats_next;
+      write_used_q <= write_used_next;
+      if (aw_take_q) begin
+        write_id_q <= aw_id_q;
       end
     end
   end
 
   cms_dma_fifo #(
     .WIDTH (72),
-    .DEPTH (2)
+    .DEPTH (WRITE_BUFFER_DEPTH)
   ) u_write_buffer (
     .clk       (clk),
     .rst_n     (run_q),
     .scan_en   (scan_en),
-    .push      (w_fire),
-    .push_data ({axi_wstrb, axi_wdata}),
+    .push      (w_take_q),
+    .push_data ({w_strb_q, w_data_q}),
     .pop       (write_pop),
     .valid     (w_valid),
     .full      (w_full),
@@ -186,11 +269,11 @@ module cms_dma
   cms_dma_burst u_write_burst (
     .clk         (clk),
     .rst_n       (run_q),
-    .start       (aw_fire),
-    .start_addr  (axi_awaddr),
-    .start_len   (axi_awlen),
-    .start_size  (axi_awsize),
-    .start_burst (axi_awburst),
+    .start       (aw_take_q),
+    .start_addr  (aw_addr_q),
+    .start_len   (aw_len_q),
+    .start_size  (aw_size_q),
+    .start_burst (aw_burst_q),
     .step        (write_pop),
     .window_base (cfg_window_base),
     .active      (write_active),
@@ -203,13 +286,16 @@ module cms_dma
   assign write_pop = grant_write | write_drop;
 
   // Answer B once every beat has been taken and acknowledged
+  // The taken B is seen one cycle late, and b_take_q keeps it from being
+  // answered twice in that cycle.
+  assign b_due = write_busy_q & ~b_take_q & ~write_active & (ack_pending_q == 9'd0);
+
   always_ff @(posedge clk) begin
     if (!run_q) begin
       write_error_q <= 1'b0;
       ack_pending_q <= '0;
-      bvalid_q <= 1'b0;
     end else begin
-      if (aw_fire) begin
+      if (aw_take_q) begin
         write_error_q <= 1'b0;
       end else if (write_drop) begin
         write_error_q <= 1'b1;
@@ -220,48 +306,45 @@ module cms_dma
       end else if (xbar_rsp_wack && !grant_write) begin
         ack_pending_q <= ack_pending_q - 9'd1;
       end
-
-      if (b_fire) begin
-        bvalid_q <= 1'b0;
-      end else if (write_busy_q && !write_active && ack_pending_q == 9'd0) begin
-        bvalid_q <= 1'b1;
-      end
     end
   end
 
-  // Drop the responses with the local reset copy, one cycle before the
-  // registers behind them are reset
-  assign axi_bvalid = bvalid_q & run_q;
-  assign axi_bid = write_id_q;
-  assign axi_bresp = write_error_q ? RESP_SLVERR : RESP_OKAY;
+  // Hold B until the port takes it, selecting on axi_bready alone
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      bvalid_q <= 1'b0;
+    end else if (axi_bready) begin
+      bvalid_q <= b_due & ~bvalid_q;
+    end else begin
+      bvalid_q <= b_due | bvalid_q;
+    end
+  end
 
-  // Track the read burst on the R channel
+  assign axi_bvalid = bvalid_q;
+  assign axi_bid = write_id_q;
+  assign axi_bresp = {write_error_q, 1'b0};
+
+  // Open one read burst per AR and close it when its last beat is taken
   always_ff @(posedge clk) begin
     if (!run_q) begin
       read_busy_q <= 1'b0;
-      read_left_q <= '0;
-      read_last_q <= 1'b0;
       read_id_q <= '0;
-    end else if (ar_fire) begin
-      read_busy_q <= 1'b1;
-      read_left_q <= axi_arlen;
-      read_last_q <= (axi_arlen == 8'd0);
-      read_id_q <= axi_arid;
-    end else if (r_fire) begin
-      read_busy_q <= ~read_last_q;
-      read_left_q <= read_left_q - 8'd1;
-      read_last_q <= (read_left_q == 8'd1);
+    end else begin
+      read_busy_q <= read_busy_next;
+      if (ar_take_q) begin
+        read_id_q <= ar_id_q;
+      end
     end
   end
 
   cms_dma_burst u_read_burst (
     .clk         (clk),
     .rst_n       (run_q),
-    .start       (ar_fire),
-    .start_addr  (axi_araddr),
-    .start_len   (axi_arlen),
-    .start_size  (axi_arsize),
-    .start_burst (axi_arburst),
+    .start       (ar_take_q),
+    .start_addr  (ar_addr_q),
+    .start_len   (ar_len_q),
+    .start_size  (ar_size_q),
+    .start_burst (ar_burst_q),
     .step        (read_take),
     .window_base (cfg_window_base),
     .active      (read_active),
@@ -274,15 +357,15 @@ module cms_dma
   assign read_error_beat = read_active & ~read_beat_ok & (read_space_q != '0) & (read_pending_q == '0);
   assign read_take = grant_read | read_error_beat;
 
-  // Reserve buffer space for every read beat until R takes it
+  // Reserve buffer space for every read beat until it leaves for the output stage
   always_ff @(posedge clk) begin
     if (!run_q) begin
       read_space_q <= SPACE_BITS'(READ_BUFFER_DEPTH);
       read_pending_q <= '0;
     end else begin
-      if (read_take && !r_fire) begin
+      if (read_take && !read_pop) begin
         read_space_q <= read_space_q - 1'b1;
-      end else if (r_fire && !read_take) begin
+      end else if (read_pop && !read_take) begin
         read_space_q <= read_space_q + 1'b1;
       end
 
@@ -303,16 +386,44 @@ module cms_dma
     .scan_en   (scan_en),
     .push      (xbar_rsp_rvalid | read_error_beat),
     .push_data ({read_error_beat, xbar_rsp_rvalid ? xbar_rsp_rdata : 64'd0}),
-    .pop       (r_fire),
+    .pop       (read_pop),
     .valid     (read_valid),
     .full      (read_full),
-    .head      ({r_error, axi_rdata})
+    .head      ({r_error, r_data})
   );
 
-  assign axi_rvalid = read_valid & run_q;
+  // Mark the last beat of the burst as it leaves the buffer
+  assign read_pop = read_valid & read_room;
+
+  always_ff @(posedge clk) begin
+    if (!run_q) begin
+      read_left_q <= '0;
+      read_last_q <= 1'b0;
+    end else if (ar_take_q) begin
+      read_left_q <= ar_len_q;
+      read_last_q <= (ar_len_q == 8'd0);
+    end else if (read_pop) begin
+      read_left_q <= read_left_q - 8'd1;
+      read_last_q <= (read_left_q == 8'd1);
+    end
+  end
+
+  cms_dma_output #(
+    .WIDTH (66)
+  ) u_read_output (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .push      (read_pop),
+    .push_data ({r_error, read_last_q, r_data}),
+    .room      (read_room),
+    .ready     (axi_rready),
+    .valid     (axi_rvalid),
+    .data      ({r_head_error, r_head_last, axi_rdata})
+  );
+
   assign axi_rid = read_id_q;
-  assign axi_rresp = r_error ? RESP_SLVERR : RESP_OKAY;
-  assign axi_rlast = read_last_q;
+  assign axi_rresp = {r_head_error, 1'b0};
+  assign axi_rlast = r_head_last;
 
   // Spend a credit per request, counting one returned in this cycle
   assign credit_ok = (credit_q != '0) | xbar_req_credit;
@@ -371,7 +482,7 @@ module cms_dma
     end
   end
 
-  // Report idle with no burst open on either side
-  assign cfg_idle = ~write_busy_q & ~read_busy_q;
+  // Report idle with no burst open or about to open on either side
+  assign cfg_idle = ~write_busy_q & ~read_busy_q & ~aw_take_q & ~ar_take_q & ~awready_q & ~arready_q;
 
 endmodule
