@@ -459,6 +459,106 @@ One row for each run of the flow that decided something, failed ones included. S
      - 23,249 after the first iteration
      - (not read)
      - :doc:`top_route`
+   * - tile-route-4
+     - cms_tile
+     - rebuilt at 18 write-buffer entries with the M6 bands from the top edge: routed, GDS, sign-off
+     - +19.0
+     - 0
+     - +10.9 (FF)
+     - 0
+     - 0
+     - 3,152 (sign-off)
+     - :doc:`top_route`
+   * - top-place-11
+     - cobar_cms
+     - trial on the 22-entry tile: wider logic column, density 0.5, every buffer tree kept
+     - +10.0
+     - 0
+     - (not read)
+     - (none)
+     - (none)
+     - 85,805 (with macros)
+     - :doc:`top_route`
+   * - top-place-12
+     - cobar_cms
+     - trial: buffer trees kept only for nets of over 1,000 loads
+     - +10.2
+     - 0
+     - (not read)
+     - (none)
+     - (none)
+     - 85,425 (with macros)
+     - :doc:`top_route`
+   * - top-cts-13
+     - cobar_cms
+     - trial on top-place-11: spine trunk of BUFx12 every 60 um (stopped after the tile taps)
+     - (not read)
+     - (not read)
+     - (not read)
+     - (none)
+     - (none)
+     - (not read)
+     - :doc:`top_route`
+   * - top-place-13
+     - cobar_cms
+     - detailed placement on the 18-entry tile
+     - +10.1
+     - 0
+     - (not read)
+     - (none)
+     - (none)
+     - 80,427 (with macros)
+     - :doc:`top_route`
+   * - top-cts-14
+     - cobar_cms
+     - spine trunk of BUFx16f every 120 um (stopped after the tile taps)
+     - (not read)
+     - (not read)
+     - (not read)
+     - (none)
+     - (none)
+     - (not read)
+     - :doc:`top_route`
+   * - top-cts-15
+     - cobar_cms
+     - spine trunk of BUFx12 every 60 um; stopped at its skew report
+     - (not read)
+     - (not read)
+     - (not read)
+     - (none)
+     - (none)
+     - (not read)
+     - :doc:`top_route`
+   * - top-cts-16
+     - cobar_cms
+     - clock tree, taps and repair
+     - -19.6
+     - -307.1
+     - -32.4 (FF)
+     - (none)
+     - (none)
+     - (not read)
+     - :doc:`top_route`
+   * - top-grt-15
+     - cobar_cms
+     - global route with repair on the routes, no overflow
+     - -11.4
+     - -11.4
+     - -66.4 (FF)
+     - 0
+     - (none)
+     - (not read)
+     - :doc:`top_route`
+   * - top-hold-9
+     - cobar_cms
+     - hold ECO (1,292 delay cells); electrical check clean at SS, TT and FF
+     - -36.2
+     - -401.4
+     - +0.2 (FF)
+     - 0
+     - (none)
+     - (not read)
+     - :doc:`top_route`
 
 RTL freeze
 ----------
