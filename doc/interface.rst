@@ -255,7 +255,9 @@ AXI defaults.
   enables. A read beat returns the whole word.
 * A FIXED burst, a beat size over 8 bytes, or a beat outside the window is answered with SLVERR (``2'b10``). Such a write
   beat is consumed and writes nothing, such a read beat returns data 0, and ``axi_bresp`` is SLVERR if any beat of the
-  burst failed.
+  burst failed. Every other response is OKAY, so the low bit of ``axi_bresp`` and ``axi_rresp`` is always 0.
+* The port counts write beats from ``axi_awlen`` and does not read ``axi_wlast``. A master must still drive it as AXI
+  requires.
 * The port serves one write burst and one read burst at a time. A write burst is open from the cycle after its AW is
   accepted to the cycle after its B response is taken, and a read burst from the cycle after its AR is accepted to the
   cycle after its last R beat is taken. While no write burst is open, ``axi_awready`` is high in every second cycle, and
@@ -302,8 +304,9 @@ cycles to a single-beat read, from AR to its R beat.
 Registers
 ---------
 
-The APB port is APB3 with 32-bit accesses. Every access to a register of the ``clk`` domain crosses to that domain and back,
-so it takes several ``pclk`` cycles (``apb_pready`` low until it is done). An access to an offset not listed, or any of the
+The APB port is APB3 with 32-bit accesses. A transfer starts in the setup phase, when ``apb_psel`` is high, and
+``apb_penable``, which marks the access phase that always follows, is not read. Every access to a register of the ``clk``
+domain crosses to that domain and back, so it takes several ``pclk`` cycles (``apb_pready`` low until it is done). An access to an offset not listed, or any of the
 error cases in the table, completes with ``apb_pslverr`` high and has no effect (a read then returns 0).
 
 .. list-table::

@@ -32,6 +32,20 @@ lef = "build/cms_tile/views/cms_tile.lef"
 gds = "build/cms_tile/final.gds"
 lib = { slow = "build/cms_tile/views/cms_tile_SS.lib", typical = "build/cms_tile/views/cms_tile_TT.lib", fast = "build/cms_tile/views/cms_tile_FF.lib" }
 
+# The APB slave takes a transfer when psel rises and answers with pready, so
+# penable, which only marks the access phase that always follows, is not read.
+# The DMA port counts write beats from awlen, so wlast is not read either.
+[[allow]]
+what = "unread_input"
+names = ["apb_penable", "axi_wlast"]
+reason = "the APB slave starts on psel and the DMA port counts write beats from axi_awlen (interface specification, Registers and DMA port)"
+
+# The DMA port answers OKAY or SLVERR only, whose low bit is 0.
+[[allow]]
+what = "constant_output"
+names = ["axi_bresp[0]", "axi_rresp[0]"]
+reason = "the DMA port answers OKAY (00) or SLVERR (10) only (interface specification, DMA port)"
+
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
