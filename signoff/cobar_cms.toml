@@ -46,6 +46,43 @@ what = "constant_output"
 names = ["axi_bresp[0]", "axi_rresp[0]"]
 reason = "the DMA port answers OKAY (00) or SLVERR (10) only (interface specification, DMA port)"
 
+# Crossings between clk and pclk
+# The APB request and its acknowledge each cross through two flops. The held
+# address, data and direction, and the held read data and error, are taken
+# only when the synchronized request or acknowledge says they are stable.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.request_q", "u_regs.ack_q"]
+reason = "APB request and acknowledge handshake, each through a two-flop cms_sync (specification, Clocking and reset)"
+
+[[crossing]]
+scheme = "reset"
+from = ["presetn"]
+to = ["u_rst_sync_pclk.stage1_q"]
+reason = "presetn is synchronized by two flops without asynchronous clear (cms_reset_sync)"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_rst_sync_clk.stage1_q"]
+reason = "rst_n is synchronized by two flops without asynchronous clear (cms_reset_sync)"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_regs.in_reset_q"]
+reason = "the clk domain's reset state, seen from the pclk side through two flops"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.err_q", "u_regs.rdata_q"]
+to = ["u_apb.prdata_q", "u_apb.slverr_q"]
+reason = "read data and error are held in the clk domain until the synchronized acknowledge loads them on the pclk side"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.index_q", "u_apb.wdata_q", "u_apb.write_q"]
+reason = "address, write data and direction are held on the pclk side until the synchronized request loads them in the clk domain"
+
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
