@@ -559,6 +559,16 @@ One row for each run of the flow that decided something, failed ones included. S
      - (none)
      - (not read)
      - :doc:`top_route`
+   * - top-route-19
+     - cobar_cms
+     - one detailed-route iteration, markers kept; final, GDS, views, partial sign-off
+     - -52.3
+     - -1,013
+     - -12.6 (FF)
+     - 0
+     - 19,387 after the first iteration
+     - (not read)
+     - :doc:`top_route`
 
 RTL freeze
 ----------

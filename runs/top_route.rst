@@ -144,7 +144,7 @@ the routes it does not need to change:
 The detailed route now reads ``6_1_hold.odb`` of this stage.
 
 ``u_tile7`` by more root delay (trial, not adopted)
---------------------------------------------------
+---------------------------------------------------
 
 ``u_tile7`` is clocked 95 ps late because ``flow/top/cts.tcl`` counts the root delay buffers from the first one's
 delay (64.3 ps at SS) while the later ones add about 31 ps each: three buffers shifted the roots by 127.9 ps against
@@ -368,3 +368,170 @@ tracks (``pin_tracks``, 0 of 937 off in each tile).
 Hold after the ECO is worse on this floorplan than in top-hold-7, with more endpoints that no branch has room for;
 those are the AXI and core-port paths whose setup and hold windows overlap. This trial is not a build of the
 repository's state and no layout of it is kept.
+
+Build on the 18-entry tile
+--------------------------
+
+The tile was rebuilt at 18 write-buffer entries with the M6 bands laid from its top edge (run tile-route-4, ``make
+tile-final``, 5 threads, about 60 minutes from synthesis to views): 63.936 x 95.04 um, a clean route, and ``signoff run
+signoff/cms_tile.toml --record`` gave SIGNOFF PASS with 27 checks (setup +19.0 ps, hold +10.9 ps, 3.72 mW). Its latency
+is 278.9 ps at SS and 151.9 ps at FF, as before.
+
+The top was then built from synthesis on the tile's views with the flow of commits ``ff22828`` to ``ac9ba8b``
+(``make top-place``, 6 threads, then ``make top-hold`` and ``make top-route``, 8 and 12 threads).
+
+Floorplan and placement (top-place-13)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The die is 319.680 x 442.800 um, with a 46.656 um logic column. With ideal clocks the placed top has +10.1 ps of setup
+slack at SS and 42,402 cells without taps and macros (46,710 in a trial that kept every buffer tree, top-place-11). The
+logic column's densest 41 um band of height holds 42.4% of its area in cells, and its north third under 6%. The
+floorplan IR estimate at the new M7 pitch is 1.17% on VDD (``make top-ir``).
+
+Clock structure (top-cts-13 to top-cts-16)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Three trials decided the trunk. On the 22-entry tile with BUFx12 every 60 um (top-cts-13), the far tiles' pins came at
+about 500 ps at SS and the top's registers had to wait for them behind seven root buffers (783 ps). With BUFx16f every
+120 um on the 18-entry tile (top-cts-14), they came about 60 ps sooner, but the long stages, mostly wire, lost less delay
+at FF than the register tree: ``u_tile3`` sat 72.6 ps early at SS and 6.7 ps late at FF, which no chain can correct at
+both corners. The build went back to BUFx12 every 60 um. Run top-cts-15 stopped at its skew report on a ``pclk`` register;
+top-cts-16 is the same tree with that report fixed.
+
+.. list-table:: Mean clock arrival by sink group after the tree (``cts_skew.rpt``, placement parasitics)
+   :header-rows: 1
+
+   * - group
+     - sinks
+     - SS min / mean / max, ps
+     - FF min / mean / max, ps
+   * - top registers
+     - 10,782
+     - 729.0 / 790.1 / 873.0
+     - 384.4 / 416.2 / 493.1
+   * - tile registers (pin plus the tile's latency)
+     - 8 tiles
+     - 759.5 / 768.6 / 773.3
+     - 402.2 / 414.5 / 425.9
+   * - L1 macro clock pins
+     - 8
+     - 724.7 / 745.2 / 764.2
+     - 368.7 / 380.6 / 398.6
+   * - bank macro clock pins
+     - 16
+     - 717.4 / 771.3 / 848.1
+     - 358.8 / 399.6 / 447.8
+
+Seven root buffers were needed, and the top's registers sit at 776.8 ps at SS when the tiles are fitted (791.3 ps after
+the SRAM taps and legalization), against 743.6 ps in top-cts-9, so the insertion is later than before by 33 to 48 ps.
+Every tile's registers were fitted within 19.6 ps early and 9.2 ps late of the top's registers at both corners; four
+tiles are more than 10 ps off, the closest chain and buffer sizes leaving them early at SS. Against the mean after
+legalization the tiles are about 21 ps early at SS. Bank macros spread by 130.7 ps at SS: the latest, at 848.1 ps, is
+later than its controller's registers instead of 50 ps before them. The tree has 1,600 clock buffers, 991 of them the
+tree builder's dummy loads, 67 in the tile chains, 7 root delay buffers and 79 SRAM tap buffers.
+
+Repair, global route and hold ECO (top-cts-16, top-grt-15, top-hold-9)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - setup SS
+     - hold SS
+     - hold FF
+     - failing endpoints
+   * - after the tree and repair
+     - -19.6
+     - -31.1
+     - -32.4
+     - 24 setup, 15 hold
+   * - global route, before repair
+     - -64.2
+     - -50.2
+     - -66.4
+     - 182 setup, 397 hold; 30 slew or capacitance violators
+   * - global route, after repair
+     - -11.4
+     - -50.3
+     - -66.4
+     - 1 setup, 410 hold
+   * - after the hold ECO
+     - -36.2
+     - +21.6
+     - +0.2
+     - 36 setup, TNS -401.4 ps
+
+In top-grt-13 the same stages ended at +5.8 ps of setup and -77.7 ps of hold at SS on 626 endpoints, and the hold ECO of
+top-hold-7 left -41.3 ps of setup and -20.5 ps of hold at FF. The repair on global routes ran in 284 s, and the
+electrical check of the hold ECO's database found no violator at SS, TT or FF (worst slew 300.6 ps against 320 ps at
+SS). The 36 setup misses after the ECO are the AXI read and write address inputs into the DMA port's registers (worst
+``axi_arvalid`` into ``u_dma.read_id_q[3]``, -36.2 ps) and one crossbar path (-29.9 ps): the hold ECO delays the AXI
+inputs, whose windows overlap, which is the case for the register stage at the AXI port. This build does not have it.
+
+Stage times: placement 807 s, tree 53 s, taps 757 s, repair 693 s, global route with its repairs 1,102 s, hold ECO
+314 s, electrical check about 150 s (three corners side by side).
+
+Detailed route (top-route-19)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A run bounded at 16 iterations (``TOP_ROUTE_ITERATIONS=15``, 12 threads) ended its first iteration with 19,387 markers
+after about 37 minutes, and its second iteration went at about a tenth every seven minutes, beside a CI run. It could not
+end clean within the working session, and a stopped run keeps nothing, so it was stopped and run again to the end of
+its first iteration with its markers kept (``make top-route TOP_ROUTE_ITERATIONS=0 TOP_ROUTE_KEEP_MARKERS=1``, 52
+minutes, 27 GB peak, part of it beside CI). The same 19,387 markers remain (top-route-18 had 23,249 and top-route-17
+28,355 after the same iteration).
+
+.. list-table:: Markers after the first iteration, by region (``route_drc.rpt``, floorplan boxes from ``floorplan.log``)
+   :header-rows: 1
+
+   * - region
+     - markers
+   * - logic column of the spine
+     - 13,724
+   * - tile-to-tile channels and L1 gaps
+     - 2,131
+   * - tile-to-spine channels
+     - 1,634
+   * - beside the bank macros
+     - 1,343
+   * - south strip
+     - 528
+   * - over tiles and macros
+     - 27
+
+By kind, 7,362 are M2 end-of-line keep-out, 2,306 M2 rechecks, 1,518 M3 spacing, 1,471 M3 rechecks, 1,256 M2 shorts and
+1,130 M2 end-of-line spacing. In the logic column they follow the crossbar, not the density: 8,445 lie between 153 and
+277 um of height, where the crossbar's multiplexers and arbiters sit, against 301 in the north third, while the
+placed density of the column stays at 40 to 42% of its area over that whole middle band. The markers are pin access
+and M2 to M3 spacing among many-input cells packed at the placer's target density, not an overflow of routing
+resources (global route had none). The next build should spread the crossbar, with a lower target density in the logic
+column or more padding on the cells with the most pins, and judge it by the M2 and M3 markers of the first iteration.
+
+Final, views and sign-off on top-route-19
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make top-final``, ``top-gds``, ``top-views`` and ``top-final-picture`` ran with the same route settings. The flow's
+own report after extraction reads setup -52.4 ps at SS and hold -2.0 ps at SS and -12.6 ps at FF. ``make top-final``
+also asked for the synthesized netlist again, because the RTL had gained the AXI stage meanwhile: that synthesis was
+stopped, and sign-off ran from a worktree at commit ``27f650d``, whose RTL is the layout's, on the same build folder.
+Partial runs, each with its own ``--out`` (``signoff run signoff/cobar_cms.toml --only ...``):
+
+* pass: lock, size (37,379 synthesized cells against 75,000), equiv, rtl, structure and crossings (after listing the
+  four unread inputs and constant outputs and the six crossing schemes, with reasons), placement, grid, macros,
+  corners, power. The final netlist, with the clock nets named apart from their cells, is read by every tool now.
+* parasitics: every loaded net is annotated; the check failed only on its stale pending row, since removed.
+* electrical: 29 pins over 320 ps at SS, worst ``_50428_/B`` at 365.6 ps (964 pins and 500 ps in top-route-17).
+* slack: setup -52.3 ps at SS from ``scan_in[28]`` into ``u_tile7/scan_in[0]``, 73 of 29,198 endpoints, TNS
+  -1.013 ns; output setup -1.4 ps on two AXI read-data outputs; hold -1.9 ps at SS, -5.7 ps at TT and -12.6 ps at FF
+  on 85 endpoints, the worst a crossbar response register into a BIST collar's scan input. In top-route-17 the worst
+  were -116.8 ps of setup and -77.4 ps of hold.
+
+The project's own scripts on the same run (``SIGNOFF_TOP`` set to the timing run's folder):
+
+* ``make check-scan-top`` passes: 41 chains shift 43,448 flops, ``clk`` and ``pclk`` as two clocks.
+* ``make check-layout-targets`` passes: SLVT 0% at both levels (19,395 and 51,280 cells), tile utilization 53.69%,
+  channels 10.35 to 10.37 um from tile to spine and 10.94 um from tile to tile.
+* ``make check-flat-timing`` fails: 3,234 drivers without parasitics in the flat view, setup -211.8 ps at SS from
+  ``scan_in[28]`` into a scan input in ``u_tile7``, and hold -28.0 ps at FF from ``core3_req_wdata[11]`` into
+  ``u_tile3``.
