@@ -535,3 +535,11 @@ The project's own scripts on the same run (``SIGNOFF_TOP`` set to the timing run
 * ``make check-flat-timing`` fails: 3,234 drivers without parasitics in the flat view, setup -211.8 ps at SS from
   ``scan_in[28]`` into a scan input in ``u_tile7``, and hold -28.0 ps at FF from ``core3_req_wdata[11]`` into
   ``u_tile3``.
+* Power and IR (``--only lock,power,ir``): 225.8 mW at TT over the virus window of the workload run (203.2 mW of it in
+  the macros and tiles, counted at the specification's estimates for the SRAMs and at each tile's own 3.722 mW), and a
+  static drop of 1.47% on VDD and 1.58% on VSS against the top's 2.0%, worst at the L1 macros of tiles 3 and 7.
+* ``make check-ir-placements`` passes: at 1.25 times the virus power the worst placement is ``u_tile7`` on VSS at
+  1.07% (0.533% of the top's and 0.323% of the tile's own), against 3%. In all 16 tile and rail pairs the only point
+  that sign-off's voltage file gives under a tile is the tile's own supply pin, so the figure is the drop at that node,
+  not the worst over the tile's footprint.
+* ``make check-scan-top`` passes (above), and BIST on the final netlist: see below.

@@ -105,7 +105,8 @@ def build(options, out):
         for netlist in options.netlist:
             if not Path(netlist).is_file():
                 fail(f"{netlist} not found")
-        design = netlist_cells(options.netlist, out) + options.netlist
+        # The bench sizes its checks from the package's parameters
+        design = ["rtl/cms_pkg.sv"] + netlist_cells(options.netlist, out) + options.netlist
         print(f"bist_faults: bench on the netlists {' '.join(options.netlist)}")
     else:
         design = [str(KIT_SEQ)] + json.load(open("designs/cobar_cms.json"))["files"]
