@@ -24,9 +24,9 @@ outline therefore follows the tile's size, and its figure is the ``SIZE`` line o
    * - build
      - outline (um)
      - read from
-   * - first-pass route, tile of 22 write-buffer entries
-     - 312.768 x 460.08
-     - ``cobar_cms.lef`` of run top-route-17
+   * - one route iteration on the tile of 18 entries (run top-route-19)
+     - 319.68 x 442.8
+     - ``cobar_cms.lef`` of that run
    * - floorplan of commit ``1ca2ddb`` with the tile of 18 entries (63.936 x 95.04 um)
      - 319.680 x 442.800
      - ``build/cobar_cms/reports/floorplan.log`` of that build
@@ -154,10 +154,10 @@ moment. Drive the cluster's ``clk`` pin early by the cluster's insertion delay, 
      - ``build/cms_tile/reports/views_latency_*.rpt``, tile build of 18 entries (database sha256 ``6f76b26d``)
    * - ``cobar_cms``
      - ``clk``
-     - from the final build
-     - from the final build
-     - from the final build
-     - ``build/cobar_cms/reports/views_latency_*.rpt`` of the final top build
+     - 742.4
+     - 534.5
+     - 413.5
+     - ``build/cobar_cms/reports/views_latency_*.rpt``, run top-route-19 (one route iteration, extracted)
    * - ``cobar_cms``
      - ``pclk``
      - not measured
@@ -165,9 +165,8 @@ moment. Drive the cluster's ``clk`` pin early by the cluster's insertion delay, 
      - not measured
      - the views record ``clk`` only
 
-The tile's figure is what the top's clock tree balances to, and you need it only if you time the cluster flat. The
-first-pass route gave 666.6 ps at SS, 500.4 ps at TT and 402.0 ps at FF for the top's ``clk`` (run top-route-17, with the
-tile of 22 entries), which shows the size to expect and is replaced by the final build's figure.
+The tile's figure is what the top's clock tree balances to, and you need it only if you time the cluster flat. The top's
+figure comes from a route that is not clean yet, so expect it to move by a few ps on the final build.
 
 Port budgets
 ------------
@@ -395,50 +394,25 @@ The file itself is the authority, and a row leaves it when its check passes.
 
    * - key
      - figure
-   * - ``top_size``
-     - top's own logic 37,379 cells and 10,866 flops against 19,000 planned; 55,134 standard cells at global route,
-       17,042 of them buffers; the cluster about 225,700 cells against 211,000 (run top-grt-13)
    * - ``cobar_cms:slack``
-     - first-pass route: setup -116.8 ps at SS into bank 7's first macro; hold -77.4 ps at SS and -2.3 ps at FF on bank
-       read data; setup -322 ps on ``scan_in[40]`` with that run's constraints (run top-route-17)
-   * - ``cobar_cms:parasitics``
-     - 151 clock-tap and root-delay nets lost from the SPEF's name map (run top-route-17); renamed in the clock tree
-       since, not yet rerun
+     - one route iteration (run top-route-19): setup -52.3 ps at SS on 73 endpoints, from ``scan_in[28]`` into
+       ``u_tile7`` the worst, and the AXI inputs; output setup -1.4 ps on two AXI read-data outputs; hold -12.6 ps at
+       FF on 85 endpoints
    * - ``cobar_cms:electrical``
-     - slew over 320 ps on 964 pins at SS (worst 500 ps), 64 at TT and 30 at FF (run top-route-17); 316 at global route,
-       worst 469.7 ps (run top-grt-13)
+     - slew over 320 ps on 29 pins at SS, worst 365.6 ps (run top-route-19)
    * - ``cobar_cms:clocks``
-     - port skew at SS 64.7 ps against 55.6 ps on 144 of 1,029 port registers; clock slew at TT up to 166.6 ps against
-       60 ps on 54 register clock pins (run top-route-17)
-   * - ``cobar_cms:exceptions``
-     - 2 of 21 exceptions without a reason that sign-off found (run top-route-17); the reasons are written since, and
-       the row stays until a run on the committed file
-   * - ``cobar_cms:equiv``
-     - the first-pass final netlist is not legal Verilog, with 151 clock nets named like their cells (run top-route-17);
-       fixed in the clock tree, not yet rerun
-   * - ``cobar_cms:rtl``, ``:structure``, ``:crossings``
-     - as ``cobar_cms:equiv``, Yosys cannot read that netlist
-   * - ``cobar_cms:power``
-     - as ``cobar_cms:equiv``, Yosys cannot flatten that netlist for the power simulation
-   * - ``cobar_cms:ir``
-     - no sign-off IR of the top; the floorplan estimate gave 0.95% against 2.0% (run top-place-2)
+     - port skew at SS 85.9 ps against 55.6 ps on 2 of 1,028 port registers, and clock slew at TT up to 120 ps against
+       60 ps on 4 register clock pins, all BIST collar registers of the L1 wrappers (run top-route-19)
    * - ``cobar_cms:gatesim``
-     - not run on the top's final netlist (run top-route-17)
+     - the flat cluster's bench in gate simulation has not run on the top's final netlist (run top-route-19)
    * - ``cobar_cms:routing``
-     - 9,374 markers after two iterations, 5,800 of them on the L1 nets (run top-route-17); with every tile pin on the
-       tracks, a trial had 23,249 markers after its first iteration against 28,355 (run top-route-18)
+     - 19,387 markers after one route iteration, 13,724 in the logic column around the crossbar (run top-route-19)
    * - ``cobar_cms:drc``, ``:lvs``
-     - not run, because the route is not clean (run top-route-17)
+     - not run, because the route is not clean (run top-route-19)
    * - ``flat_timing``
-     - fails on the first pass: 3,159 drivers without parasitics and 151 with part of them; setup -179.7 ps at SS, hold
-       -79.5 ps at SS and -9.1 ps at FF, -7.2 ps across a tile boundary (run top-route-17)
-   * - ``ir_placements``
-     - the top's half is missing; the tile's own drop is 0.21% on VDD and 0.20% on VSS at 4.08 mW (run tile-route-3)
-   * - ``scan_shift_top``
-     - cannot run on the first-pass final netlist; passed on the placed top with 41 chains and 47,588 flops
+     - setup -211.8 ps at SS on a scan input into ``u_tile7``, hold -28.0 ps at FF from ``core3_req_wdata[11]`` into
+       ``u_tile3``, and 3,234 drivers without parasitics in the flat view (run top-route-19)
 
-Two more items bear on integration without a row of their own. The AXI inputs into DMA registers and the core ports of
-``u_tile7`` have setup and hold windows that overlap after the clock tree, which a register stage at the AXI port would
-mend (an RTL change, not made; run record "Top: crossbar change, clock tree, repair and route", section on ``u_tile7``
-and the root delay). The tile keeps 31.9% of its M6 for the top against a third
-(run tile-route-3), which a new tile route must mend.
+The register stage at the AXI port is in the RTL from commit ``6ac10e0`` but in no layout yet, so the figures above are of
+the port without it. The per-placement IR figures come from the one point under each tile that sign-off's voltage file
+gives, the tile's own supply pin.

@@ -543,3 +543,14 @@ The project's own scripts on the same run (``SIGNOFF_TOP`` set to the timing run
   that sign-off's voltage file gives under a tile is the tile's own supply pin, so the figure is the drop at that node,
   not the worst over the tile's footprint.
 * ``make check-scan-top`` passes (above), and BIST on the final netlist: see below.
+* Clocks: port skew at SS 85.9 ps against 55.6 ps on 2 of 1,028 port registers, and clock slew at TT up to 120.0 ps
+  against 60 ps on 4 of 10,866 register clock pins (164 and 54 in top-route-17), all of them BIST collar registers of the
+  L1 wrappers (``u_l1_ram0.expected_q`` and ``u_l1_ram5.expected_q`` the worst), which sit at the die's outer edges
+  far from the tree. Constrained, sdc and exceptions pass. The timing run took 43 minutes, most of it in its audit.
+* Routing (``--only ...,routing``, 31 minutes): open, with the router's marker classes as listed above.
+* BIST on the final netlists (``scripts/bist_faults.py --netlist`` with the top's and the tile's final netlists, from
+  the worktree at ``27f650d``; 901 s to build, about 145 s a run, 3 side by side): the fault-free run ends with
+  ``BIST_STATUS`` 0x2 and ``BIST_FAIL`` 0, a stuck-at-1 bit in the L1 macro of tile 5 gives ``BIST_FAIL`` 0x000020, and
+  a stuck-at-0 bit in bank 6's second macro 0x200000, each exactly its macro. Sign-off's own gate simulation of the
+  whole bench on the final netlist was not run.
+* Not run: drc and lvs (the route is not clean), sign-off's gatesim, and the whole run that a sign-off needs.
