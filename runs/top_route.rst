@@ -544,7 +544,7 @@ The project's own scripts on the same run (``SIGNOFF_TOP`` set to the timing run
   not the worst over the tile's footprint.
 * ``make check-scan-top`` passes (above), and BIST on the final netlist: see below.
 * Clocks: port skew at SS 85.9 ps against 55.6 ps on 2 of 1,028 port registers, and clock slew at TT up to 120.0 ps
-  against 60 ps on 4 of 10,866 register clock pins (164 and 54 in top-route-17), all of them BIST collar registers of the
+  against 60 ps on 4 of 10,866 register clock pins (144 and 54 in top-route-17), all of them BIST collar registers of the
   L1 wrappers (``u_l1_ram0.expected_q`` and ``u_l1_ram5.expected_q`` the worst), which sit at the die's outer edges
   far from the tree. Constrained, sdc and exceptions pass. The timing run took 43 minutes, most of it in its audit.
 * Routing (``--only ...,routing``, 31 minutes): open, with the router's marker classes as listed above.
