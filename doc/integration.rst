@@ -233,7 +233,7 @@ enables directly, with no register stage at the port, they are the cluster's tig
 your drivers are weaker or your loads heavier than in the table, time the cluster again from its netlist and SPEF with
 your own values.
 
-Both SDC files source ``/opt/signoff/sdc.tcl``, the helper installed with the sign-off command, for ``at_mean_arrival``,
+Both SDC files source ``/opt/signoff/sdc.tcl``, the procedure file installed with the sign-off command, for ``at_mean_arrival``,
 which ties each budget to the mean register clock arrival after the clock tree. In a session without that file, give the
 budgets against ``clk`` at the pin, with each input delay raised and each output delay lowered by the cluster's insertion
 delay at that corner.
@@ -376,7 +376,7 @@ view's file, sha256 and source, and ``pin_map.txt``.
    * - SDC
      - ``LEVEL.func.sdc``, ``LEVEL.shift.sdc``
      - the committed constraints of each mode
-     - a stand-alone budget reference: they source the sign-off helper (see `Port budgets`_)
+     - a stand-alone budget reference: they source the sign-off procedure file (see `Port budgets`_)
 
 The tile's hand-off was collected from a copy of the tile build of 18 entries, with all eleven views, the manifest and
 the pin map written and no stage run again. The top's collection has run only on the first-pass build, which it refuses, because that
