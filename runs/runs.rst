@@ -650,6 +650,28 @@ One row for each run of the flow that decided something, failed ones included. S
      - (not routed)
      - (not read)
      - :doc:`top_spine`
+   * - top-hold-12
+     - cobar_cms
+     - floorplan to hold ECO again with the abstract's via strips (flow ``01fcc6e``, placement as top-place-15);
+       electrical check clean at SS, TT and FF
+     - -30.9
+     - -291
+     - -6.2 (FF)
+     - 0
+     - (none)
+     - (not read)
+     - :doc:`top_spine`
+   * - top-route-21
+     - cobar_cms
+     - detailed route of top-hold-12 through make, 12 threads; stopped by hand after 19 iterations at 28 to 35 markers,
+       all but three on the L1 pins' own wiring, which the abstract gave as obstructions
+     - (not read)
+     - (not read)
+     - (not read)
+     - 0
+     - 17,831 after the first iteration, 57 after the fourth, 35 at the stop
+     - (not read)
+     - :doc:`top_spine`
 
 RTL freeze
 ----------

@@ -150,5 +150,69 @@ whole edge strip, so the router could reach the pin only on M4 from the channel,
 ``u_tile0`` left it no point. The abstract now leaves a strip on the layers above and below each pin's layer as well,
 with the tile's own shapes there obstructed one by one (M3 162, M4 52, M5 43 rectangles). A pin-access run on the
 floorplan of the same commit with the new abstract found an access point for every one of 3,453 pins in 42 unique
-instance patterns, but standard cells were not yet placed there. No detailed-route iteration of the spine change has run,
-so its markers and route time against top-route-19 are not known yet.
+instance patterns, but standard cells were not yet placed there.
+
+First route of the spine
+------------------------
+
+The flow at ``01fcc6e`` ran again from the floorplan with that abstract: placement as in top-place-15 (+12.5 ps,
+the same densities by band), the clock tree with collar chains of BUFx4, global route without overflow (M3 the most
+used at 29.2%), and the hold ECO (top-hold-12): setup -30.9 ps at SS on 23 endpoints, hold +15.9 ps at SS and -6.2 ps at
+FF on one, and the electrical check clean at SS, TT and FF (worst slew 291 ps against 320 at SS). Every setup miss is a
+core request's address bit 8 or 9 into its tile: the tile's own input budget for the core ports is 520 ps, the top's
+500 ps plus 51 ps for the port's buffer and wire, and the tile's clock pin is up to 14 ps early of its target.
+
+Run top-route-21 routed it through make on 12 threads (``route.log``, the router's own figures):
+
+.. list-table::
+   :header-rows: 1
+
+   * - iteration
+     - markers after it
+     - elapsed
+   * - 1st
+     - 17,831
+     - 19 min 5 s
+   * - 2nd
+     - 2,080
+     - 28 min 1 s
+   * - 3rd
+     - 1,050
+     - 9 min 33 s
+   * - 4th
+     - 57
+     - 4 min 25 s
+   * - 5th to 19th
+     - 40, then 28 from the 7th, 35 at the 18th
+     - 3 to 4.5 min the iterations that rip up, seconds the others
+
+Against top-route-19, whose one iteration left 19,387 markers after 37 to 52 minutes, the first iteration took 19
+minutes and the route fell under 60 markers in about an hour. The router's peak was 29.7 GB (its own figure), against
+27 GB in top-route-19; the two ran on different placements and the old abstract was not routed on this one, so the
+share of the memory that the abstract saves is not measured. The markers after the second iteration, with
+``scripts/route_markers.py`` (the first iteration's report is not written by the router):
+
+.. code-block:: text
+
+   by region                       by layer
+     logic column       1382         M2   971   M3   641   M4   183   V3   102
+     channels and edges  650         M1    62   M6    61   V4    27   M5    18
+     over tiles           48
+
+.. image:: top_route21_markers.png
+   :width: 300
+
+The logic column holds 1,382 of them against 14,246 after the first iteration of top-route-19; no band of height holds
+more than 175. The route was stopped by hand at the 19th iteration, since 28 markers had stood for 12 iterations:
+25 between a top net to an L1 macro and a tile (on M6 but two on M5), at the same pins of
+every tile (``l1_rdata[16]``, ``l1_rdata[207]``, ``l1_wdata[143]`` and others). The cause is in the abstract:
+``write_abstract_lef`` merges a pin's own wiring near the edge with its neighbours' into one obstruction, and the pin
+``l1_rdata[207]`` (M6, 0 to 0.24 um from the edge) had its own via landing (0.085 to 0.131 um) inside an obstruction
+from 0.085 to 0.120 um and another from 0.120 to 1.139 um. Any top wire that reached the pin broke the spacing to its
+own net's metal. The abstract now takes every shape within the 0.5 um strips from the routed tile
+(``flow/tile/abstract_strips.py``): a shape of a pin's net joins that pin's port, any other is an obstruction, each
+clipped to the strip (933 pins gain their own wiring; M3 133, M4 125, M5 85 and M6 71 obstructions). The floorplan's
+pin-track check now reads each pin's shape on the tile's outline rather than the pin's bounding box, which the added
+wiring widened. The other three markers were spacing on M6 between an L1 net and the top's VDD, just west of ``u_tile0`` and
+``u_tile2`` (x = 44.83 um).
+

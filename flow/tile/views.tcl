@@ -154,8 +154,56 @@ if {$corner eq "SS"} {
     }
     dict set obstructions $layer [list $box]
     if {[llength $edges]} { puts "Abstract $layer: clear of the [join $edges { and }] edge" }
+    set strips($layer) {}
+    foreach edge $edges {
+      lappend strips($layer) [dict get [list \
+        west [list [$die xMin] [$die yMin] [expr {[$die xMin] + $edge_clearance}] [$die yMax]] \
+        east [list [expr {[$die xMax] - $edge_clearance}] [$die yMin] [$die xMax] [$die yMax]] \
+        south [list [$die xMin] [$die yMin] [$die xMax] [expr {[$die yMin] + $edge_clearance}]] \
+        north [list [$die xMin] [expr {[$die yMax] - $edge_clearance}] [$die xMax] [$die yMax]]] $edge]
+    }
   }
   dict set obstructions M6 $rectangles
+  set strips(M6) [list [list [$die xMin] [$die yMin] [expr {[$die xMin] + $edge_clearance}] [$die yMax]] \
+    [list [expr {[$die xMax] - $edge_clearance}] [$die yMin] [$die xMax] [$die yMax]]]
+
+  # The tile's own shapes in the strips, by net
+  # The writer merges neighbouring shapes into one obstruction, a pin's own
+  # wiring with the rest, and the top's router then kept 26 markers on M6 at the
+  # L1 pins where its wire met the pin's own via landing as an obstruction (run
+  # top-route-21). Each shape in a strip is taken from the routed database
+  # instead: a shape of a pin's net joins that pin's port, any other shape is an
+  # obstruction, each clipped to the strip.
+  set strip_file $view_dir/cms_tile_strips.txt
+  exec openroad -python -no_splash -exit flow/tile/abstract_strips.py $build_dir/final.odb $edge_clearance $strip_file \
+    >@ stdout 2>@ stderr
+  set pin_shapes {}
+  set source [open $strip_file]
+  while {[gets $source line] >= 0} {
+    if {[string match "#*" $line]} continue
+    if {[lindex $line 0] eq "PIN"} {
+      lassign $line kind pin layer x_low y_low x_high y_high
+    } else {
+      lassign $line kind layer x_low y_low x_high y_high
+      set pin ""
+    }
+    if {![info exists strips($layer)]} continue
+    foreach strip $strips($layer) {
+      lassign $strip s_x_low s_y_low s_x_high s_y_high
+      set clipped [list [expr {max($x_low, $s_x_low)}] [expr {max($y_low, $s_y_low)}] \
+        [expr {min($x_high, $s_x_high)}] [expr {min($y_high, $s_y_high)}]]
+      if {[lindex $clipped 0] >= [lindex $clipped 2] || [lindex $clipped 1] >= [lindex $clipped 3]} continue
+      if {$pin eq ""} {
+        dict lappend obstructions $layer $clipped
+      } else {
+        dict lappend pin_shapes $pin [list $layer $clipped]
+      }
+    }
+  }
+  close $source
+  dict for {layer boxes} $obstructions { dict set obstructions $layer [lsort -unique $boxes] }
+  dict for {pin shapes} $pin_shapes { dict set pin_shapes $pin [lsort -unique $shapes] }
+  puts "Abstract: [dict size $pin_shapes] pins take their own wiring in the strips"
 
   set source [open $lef_file.raw]
   set lines [split [read $source] \n]
@@ -164,9 +212,24 @@ if {$corner eq "SS"} {
   puts $channel "# cms_tile abstract from the routed $build_dir/final.odb. M1 to M5 are obstructed whole but for the tile's own shapes at the pin edges, and M6 except in the bands kept for the top."
   set layer ""
   set in_obs 0
+  set pin ""
+  set in_port 0
   foreach line $lines {
     set trimmed [string trim $line]
     if {$trimmed eq "OBS"} { set in_obs 1 }
+    if {!$in_obs && [regexp {^PIN (\S+)$} $trimmed -> name]} { set pin $name }
+    if {$pin ne "" && $trimmed eq "PORT"} { set in_port 1 }
+    if {$in_port && $trimmed eq "END"} {
+      if {[dict exists $pin_shapes $pin]} {
+        foreach shape [dict get $pin_shapes $pin] {
+          lassign $shape shape_layer box
+          puts $channel "      LAYER $shape_layer ;"
+          puts $channel [format "        RECT %.3f %.3f %.3f %.3f ;" {*}[lmap value $box { expr {double($value) / $dbu} }]]
+        }
+      }
+      set in_port 0
+    }
+    if {[regexp {^END (\S+)$} $trimmed -> name] && $name eq $pin} { set pin "" }
     if {$in_obs && [regexp {^LAYER (\S+)} $trimmed -> layer]} {
       if {[dict exists $obstructions $layer]} continue
     }
@@ -181,16 +244,7 @@ if {$corner eq "SS"} {
       set layer ""
     }
     if {$in_obs && [dict exists $obstructions $layer] && [string match RECT* $trimmed]} {
-      set box [lmap value [lrange $trimmed 1 4] { expr {round($value * $dbu)} }]
-      if {$layer ne "M6"} {
-        lassign [lindex [dict get $obstructions $layer] 0] x_low y_low x_high y_high
-        if {[lindex $box 0] < $x_low || [lindex $box 1] < $y_low || [lindex $box 2] > $x_high || [lindex $box 3] > $y_high} {
-          dict lappend obstructions $layer $box
-        }
-      } elseif {[lindex $box 0] < [$die xMin] + $edge_clearance || [lindex $box 2] > [$die xMax] - $edge_clearance} {
-        # Keep the tile's own M6 shapes in the clear strips at the east and west edges
-        dict lappend obstructions M6 $box
-      }
+      # The writer's own obstructions on M1 to M6 give way to the ones above
       continue
     }
     puts $channel $line

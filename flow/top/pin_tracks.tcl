@@ -20,11 +20,22 @@ proc block_pins_off_tracks {master_name} {
     foreach iterm [$inst getITerms] {
       set mterm [$iterm getMTerm]
       if {[$mterm getSigType] in {POWER GROUND}} continue
-      # The pin's box in the top's coordinates, on the layer of its first shape
+      # The pin's shape on the block's edge, in the top's coordinates
+      # The abstract gives a pin its own wiring near the edge as well, so the
+      # pin's bounding box is not its access shape: the shape that touches the
+      # block's outline is.
       set layer "NULL"
+      set edge_box {}
+      set master [$inst getMaster]
+      set width [$master getWidth]
+      set height [$master getHeight]
       foreach mpin [$mterm getMPins] {
         foreach box [$mpin getGeometry] {
-          if {$layer eq "NULL"} { set layer [$box getTechLayer] }
+          if {$layer ne "NULL"} continue
+          if {[$box xMin] <= 0 || [$box yMin] <= 0 || [$box xMax] >= $width || [$box yMax] >= $height} {
+            set layer [$box getTechLayer]
+            set edge_box [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+          }
         }
       }
       if {$layer eq "NULL" || [$layer getType] ne "ROUTING"} continue
@@ -37,11 +48,19 @@ proc block_pins_off_tracks {master_name} {
         dict set grids $name [list $horizontal $positions]
       }
       lassign [dict get $grids $name] horizontal positions
-      set rect [$iterm getBBox]
+      lassign $edge_box x_low y_low x_high y_high
+      lassign [$inst getLocation] x_origin y_origin
+      switch [$inst getOrient] {
+        R0 { set x_flip 0; set y_flip 0 }
+        MY { set x_flip 1; set y_flip 0 }
+        MX { set x_flip 0; set y_flip 1 }
+        R180 { set x_flip 1; set y_flip 1 }
+        default { error "pin_tracks: [$inst getName] has orientation [$inst getOrient]" }
+      }
       if {$horizontal} {
-        set centre [expr {([$rect yMin] + [$rect yMax]) / 2}]
+        set centre [expr {$y_origin + ($y_flip ? 2 * $height - $y_low - $y_high : $y_low + $y_high) / 2}]
       } else {
-        set centre [expr {([$rect xMin] + [$rect xMax]) / 2}]
+        set centre [expr {$x_origin + ($x_flip ? 2 * $width - $x_low - $x_high : $x_low + $x_high) / 2}]
       }
       incr pins
       if {[lsearch -sorted -integer -exact $positions $centre] < 0} { incr off }
