@@ -214,5 +214,9 @@ own net's metal. The abstract now takes every shape within the 0.5 um strips fro
 clipped to the strip (933 pins gain their own wiring; M3 133, M4 125, M5 85 and M6 71 obstructions). The floorplan's
 pin-track check now reads each pin's shape on the tile's outline rather than the pin's bounding box, which the added
 wiring widened. The other three markers were spacing on M6 between an L1 net and the top's VDD, just west of ``u_tile0`` and
-``u_tile2`` (x = 44.83 um).
+``u_tile2``. There a VDD strap of the top's M6 ended 0.096 um short of the tile, on the very track of the tile's pin
+(``l1_wdata[206]`` at y = 93.76 um within the strap's 93.633 to 93.921 um), with the top's M5 VDD strap across its end
+at 44.712 to 44.832 um, so the router could reach the pin on neither layer. The tiles' grid in
+``flow/top/power_grid.tcl`` now has a halo of 1 um on their east and west edges: the M6 straps there end at the last
+M5 strap before it (39.432 um beside ``u_tile0``), and the cells in the 5 um between are fed by their rails.
 

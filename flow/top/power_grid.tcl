@@ -65,7 +65,14 @@ add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}
 
 # Tiles: the top's M7 straps reach their M6 supply pins
-define_pdn_grid -name tile -voltage_domains CORE -macro -cells [list $tile_master] -halo {0 0 0 0}
+# The halo keeps the top's M5 and M6 straps 1 um clear of each tile's east and
+# west edges, where its L1 and spine pins are. Without it an M6 strap ended
+# 0.096 um short of the tile on the very track of a tile pin, with an M5 strap
+# across its end, and the router could reach neither pin (u_tile0
+# l1_wdata[206], u_tile2 l1_rdata[149]; three markers that stood to the end of
+# run top-route-21). Cells in the 5 um that the straps now leave are fed by
+# their rails from the last strap.
+define_pdn_grid -name tile -voltage_domains CORE -macro -cells [list $tile_master] -halo {1.0 0 1.0 0}
 add_pdn_connect -grid tile -layers {M6 M7} -cut_pitch {0.078 0.078}
 
 pdngen
