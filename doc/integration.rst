@@ -242,6 +242,31 @@ which ties each budget to the mean register clock arrival after the clock tree. 
 budgets against ``clk`` at the pin, with each input delay raised and each output delay lowered by the cluster's insertion
 delay at that corner.
 
+Latencies that the cores and the DMA engine see
+-----------------------------------------------
+
+The crossbar registers each bank's read data where it enters its core, so the banks answer a fixed 4 cycles after the
+request leaves the crossbar, one more than before that register stage. Without contention at the banks the cluster
+then answers as follows (:doc:`interface`, Core port and DMA port, where the exact rules are).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - request
+     - answer
+   * - a core's load that hits or a store
+     - exactly 3 cycles after acceptance, one a cycle
+   * - a core's load that misses
+     - first word 14 cycles after acceptance, one more for each later word of the line; the tile's round trip to a
+       bank is 10 cycles
+   * - a DMA read with ``axi_rready`` high
+     - first beat 14 cycles after the AR is accepted, then one beat a cycle (1.0 beat a cycle over 256 beats in the
+       bench's ``test=dma_burst``)
+
+A core must take every response in the cycle it comes (there is no ready on the response), and the DMA engine may hold
+``axi_rready`` low for any time: the port issues reads only when its 12-entry read buffer has room for their data.
+
 Resets
 ------
 
