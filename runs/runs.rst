@@ -672,6 +672,37 @@ One row for each run of the flow that decided something, failed ones included. S
      - 17,831 after the first iteration, 57 after the fourth, 35 at the stop
      - (not read)
      - :doc:`top_spine`
+   * - top-place-16
+     - cobar_cms
+     - detailed placement on the grid with the tiles' 1 um halo and the abstract with the pins' own wiring (``d261f22``)
+     - +12.9
+     - 0
+     - (not read)
+     - (none)
+     - (none)
+     - 8,730
+     - :doc:`top_spine`
+   * - top-hold-13
+     - cobar_cms
+     - clock tree (top-cts-20), repair, global route and hold ECO on top-place-16; electrical check clean at SS, TT and FF
+     - -14.3
+     - -81
+     - -9.3 (FF)
+     - 0
+     - (none)
+     - (not read)
+     - :doc:`top_spine`
+   * - top-route-22
+     - cobar_cms
+     - detailed route of top-hold-13 through make, 12 threads, 64 iterations in 66 min, router peak 30.7 GB; stopped by
+       the flow on 4 markers, one at the same two L1 pins of each east tile
+     - (not read)
+     - (not read)
+     - (not read)
+     - 0
+     - 17,794 after the first iteration, 24 after the fourth, 4 at the end
+     - (not read)
+     - :doc:`top_spine`
 
 RTL freeze
 ----------

@@ -220,3 +220,67 @@ at 44.712 to 44.832 um, so the router could reach the pin on neither layer. The 
 ``flow/top/power_grid.tcl`` now has a halo of 1 um on their east and west edges: the M6 straps there end at the last
 M5 strap before it (39.432 um beside ``u_tile0``), and the cells in the 5 um between are fed by their rails.
 
+
+Second route of the spine
+-------------------------
+
+With both changes the top ran again from the floorplan (flow ``d261f22``). Placement (top-place-16) met setup at
++12.9 ps with ideal clocks on 50,954 cells without taps (8,730 um2). The clock tree (top-cts-20, ``cts_skew.rpt``)
+spread wider than in top-cts-18:
+
+.. list-table::
+   :header-rows: 1
+
+   * - at SS, ps
+     - top-cts-18
+     - top-cts-20
+   * - top registers, mean and spread
+     - 796.9, 149.8
+     - 792.8, 173.8
+   * - tile registers against the top's mean
+     - 21.3 early to 8.2 late
+     - 30.9 early to 1.7 early
+   * - bank macros, spread
+     - 77.8
+     - 105.8
+   * - L1 collars, spread
+     - 27.8
+     - 55.8
+
+The tiles' taps are built of BUFx12 stages of about 30 ps, and sizing the last two buffers left ``u_tile0`` 24.9 ps
+and ``u_tile3`` 18.4 ps early of their targets at SS (``cts.log``). After global route (no overflow, M3 at 28.5%) and
+the hold ECO (top-hold-13), setup was -14.3 ps at SS on 10 endpoints, again core address bits 8 and 9 into the early
+tiles, hold +7.7 ps at SS and -9.3 ps at FF on one (``scan_in[35]`` into the DMA port), and the electrical check was
+clean at all three corners.
+
+Run top-route-22 routed it through make on 12 threads; the router ran its 64 iterations in 66 minutes with a peak of
+30.7 GB (31.4 GB resident by ``/usr/bin/time``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - iteration
+     - markers after it
+     - elapsed
+   * - 1st
+     - 17,794
+     - 20 min 35 s
+   * - 2nd
+     - 2,004
+     - 24 min 35 s
+   * - 3rd
+     - 1,044
+     - 9 min 4 s
+   * - 4th
+     - 24
+     - 3 min 54 s
+   * - 5th to 64th
+     - 5, then 4 to the end
+     - seconds each
+
+No marker after the second iteration lies on M6 (981 on M2, 657 on M3, 167 on M4; 1,374 in the logic column, 26 over
+the tiles). The four that stood to the end are one end-of-line keep-out on M4 at each east tile, between the top's nets
+to ``l1_rdata[52]`` and ``l1_rdata[59]``, at the inner edge of the abstract's strip (0.5 um into the tile). There the
+abstract had clipped both pins' own wiring: ``l1_rdata[52]``'s wire, which runs on to 0.813 um, ended at 0.5 um, with a
+0.007 um sliver of ``l1_rdata[59]``'s via landing on the next track. The line end was the clipping's, not the tile's.
+The abstract now keeps each shape that reaches into a strip whole, and the flow is running again from the floorplan.

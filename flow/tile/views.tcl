@@ -171,9 +171,12 @@ if {$corner eq "SS"} {
   # The writer merges neighbouring shapes into one obstruction, a pin's own
   # wiring with the rest, and the top's router then kept 26 markers on M6 at the
   # L1 pins where its wire met the pin's own via landing as an obstruction (run
-  # top-route-21). Each shape in a strip is taken from the routed database
-  # instead: a shape of a pin's net joins that pin's port, any other shape is an
-  # obstruction, each clipped to the strip.
+  # top-route-21). Each shape that reaches into a strip is taken from the
+  # routed database instead: a shape of a pin's net joins that pin's port, any
+  # other shape is an obstruction. Shapes are kept whole: clipped at the strip's
+  # inner edge, two pins' wiring on neighbouring tracks got line ends there that
+  # the tile does not have, and the top's router kept an end-of-line marker
+  # between them at each east tile (run top-route-22).
   set strip_file $view_dir/cms_tile_strips.txt
   exec openroad -python -no_splash -exit flow/tile/abstract_strips.py $build_dir/final.odb $edge_clearance $strip_file \
     >@ stdout 2>@ stderr
@@ -190,13 +193,12 @@ if {$corner eq "SS"} {
     if {![info exists strips($layer)]} continue
     foreach strip $strips($layer) {
       lassign $strip s_x_low s_y_low s_x_high s_y_high
-      set clipped [list [expr {max($x_low, $s_x_low)}] [expr {max($y_low, $s_y_low)}] \
-        [expr {min($x_high, $s_x_high)}] [expr {min($y_high, $s_y_high)}]]
-      if {[lindex $clipped 0] >= [lindex $clipped 2] || [lindex $clipped 1] >= [lindex $clipped 3]} continue
+      if {max($x_low, $s_x_low) >= min($x_high, $s_x_high) || max($y_low, $s_y_low) >= min($y_high, $s_y_high)} continue
+      set box [list $x_low $y_low $x_high $y_high]
       if {$pin eq ""} {
-        dict lappend obstructions $layer $clipped
+        dict lappend obstructions $layer $box
       } else {
-        dict lappend pin_shapes $pin [list $layer $clipped]
+        dict lappend pin_shapes $pin [list $layer $box]
       }
     }
   }
