@@ -1,0 +1,45 @@
+Power virus
+===========
+
+The power virus is a window of the bench's workload run (``test=workload``): all eight cores store every cycle with
+full byte enables, core K to bank K, while APB starts region flushes as fast as APB allows (:doc:`../doc/specification`,
+Power and IR). The run prints the window as two figures, and sign-off's power check takes the activity over that window
+(``[power]`` in ``signoff/cms_tile.toml`` and ``signoff/cobar_cms.toml``: ``from_ns = "virus_start_ns"``,
+``to_ns = "virus_end_ns"``), at TT, with the macros counted at the specification's estimates (6 mW an L1 macro, 4 mW a
+bank macro) through ``macro_mw``.
+
+Tile
+----
+
+From the full sign-off run of ``cms_tile`` started on 2026-12-24 at 17:10 UTC on commit ``01fcc6e`` (its RTL, bench,
+constraints and tile database are unchanged at the commit that adds this page; the run's inputs and their hashes are in
+its ``report.json``). All 27 checks that apply passed; the record check failed because the three figures that the bench
+gained since the last recorded run (load-miss latency, DMA read rate and first beat) were not yet in
+``runs/signoff.csv``.
+
+Workload run (``activity/run.log``)::
+
+   workload: power virus from cycle 5970
+   virus: 1299 cycles, 26 region flushes started, 0 refused while waiting
+   FIGURE virus_start_ns 6826.012
+   FIGURE virus_end_ns 8270.500
+
+Activity file: ``activity/activity.tcl``, 73,325 lines, one toggle count and one static probability for each net of
+the tile's final netlist over the window (for example ``clk`` at 1.79856e+09 toggles a second and 0.5).
+
+Power check (``report.json``, check ``power``)::
+
+   annotated    pass  100 % (at least 95), of 72103 pins
+   total        pass  3.719 mW on the run test=workload, mode func, corner TT
+   period/clk   pass  the workload test=workload runs clk at 1.112 ns, and the mode func signs it off at 1.111 ns
+
+Summed from ``power/instances.tsv`` (47,535 instances): internal 2.380 mW, switching 1.335 mW, leakage 0.004 mW,
+total 3.719 mW. The tile holds no macro; its L1 data macro stands at the top and is counted there.
+
+IR check of the same run: VDD 0.313% and VSS 0.323% of the supply against 0.4%.
+
+Top
+---
+
+Not yet from the current top: its sign-off has not run on a routed database of the present flow. The last top figure,
+225.8 mW at the virus window of that time, came from top-route-19 (``runs/top_route.rst``).
