@@ -703,6 +703,17 @@ One row for each run of the flow that decided something, failed ones included. S
      - 17,794 after the first iteration, 24 after the fourth, 4 at the end
      - (not read)
      - :doc:`top_spine`
+   * - tile-signoff-5
+     - cms_tile
+     - full sign-off of tile-route-4 on the RTL and bench of ``01fcc6e``: 27 checks pass, record fails on the bench's
+       three new figures
+     - +19.0
+     - 0
+     - +10.9 (FF)
+     - 0
+     - 0
+     - 3,152 (sign-off)
+     - :doc:`virus_power`
 
 RTL freeze
 ----------
