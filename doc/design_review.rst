@@ -353,3 +353,22 @@ alone (rows 37 to 46).
      - low
      - None needed: each collar registers its BIST inputs beside the macro, so the run is register to register.
      - setup at placement
+   * - 47
+     - The abstract writer merges a pin's own wiring near the tile's edge with its neighbours' shapes into one
+       obstruction, so every top wire that reaches such a pin breaks the spacing to its own net's metal.
+     - high
+     - Each shape that reaches into a strip is taken from the routed tile: a pin's net's shapes join its port, the rest
+       are obstructions (``flow/tile/abstract_strips.py``).
+     - top-route-21 (25 markers on M6 and M5 at the L1 pins, stood 12 iterations); none on M6 in top-route-22
+   * - 48
+     - The top's M6 supply straps ran to 0.096 um of the tiles' edges on the tracks of some tile pins, with an M5 strap
+       across their ends, so those pins could not be reached on either layer.
+     - high
+     - The tiles' grid has a 1 um halo on its east and west edges; the straps end at the last M5 strap before it.
+     - top-route-21 (3 markers with VDD); none in top-route-22
+   * - 49
+     - Shapes clipped at the strip's inner edge give two pins' wiring on neighbouring tracks line ends that the tile
+       does not have, and the router keeps an end-of-line marker between them.
+     - high
+     - Strip shapes are kept whole.
+     - top-route-22 (4 markers at ``l1_rdata[52]`` and ``l1_rdata[59]`` of each east tile); the route of ``87b4c6f``
