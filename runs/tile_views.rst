@@ -162,6 +162,18 @@ The view now errs by about 7 ps on the safe side on that input, since it neither
 register's own latency rather than the latest one. The data paths inside the tile still go without their 5% derate,
 which the clock term covers for hold but not for long setup paths.
 
+Strips from the routed tile
+---------------------------
+
+The writer's shapes in the strips merge a pin's own wiring with its neighbours' (a via landing of ``l1_rdata[207]``
+inside an obstruction that runs 0.085 to 1.139 um into the tile), and the top's router kept markers against them
+(top-route-21, ``runs/top_spine.rst``). ``flow/tile/abstract_strips.py`` now lists, from the routed tile, every shape on
+M1 to M6 that reaches within 0.5 um of the outline: a shape of a net with a boundary pin is written into that pin's
+port, any other one is an obstruction, and ``views.tcl`` keeps those that reach into a strip of their layer, whole
+(clipped, they gave neighbouring pins line ends that the tile does not have, top-route-22). From the signed-off tile
+database: 933 pins gain their own wiring, and the obstructions are M1 1, M2 1, M3 133, M4 125, M5 85 and M6 49
+(``views_SS.log``). The three Liberty views compared equal before and after.
+
 Not done
 --------
 
