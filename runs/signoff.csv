@@ -1,10 +1,13 @@
 name,figure,value
 cms_tile,bench_bank_accesses_per_cycle,8
 cms_tile,bench_barrier_release_cycles,5
+cms_tile,bench_dma_read_beats_per_cycle,1
+cms_tile,bench_dma_read_first_beat_cycles,14
 cms_tile,bench_load_hits_per_cycle,1
+cms_tile,bench_load_miss_cycles,14
 cms_tile,bench_stores_per_cycle,1
-cms_tile,bench_virus_end_ns,8190.44
-cms_tile,bench_virus_start_ns,6745.95
+cms_tile,bench_virus_end_ns,8270.5
+cms_tile,bench_virus_start_ns,6826.01
 cms_tile,cell_area_um2,3151.57
 cms_tile,core_area_um2,5926.25
 cms_tile,die_area_um2,6076.48
@@ -17,3 +20,12 @@ cms_tile,setup_slack_ns,0.018973
 cms_tile,synth_cells,15988
 cms_tile,timed_endpoints,17340
 cms_tile,wire_length_um,139382
+cobar_cms,bench_bank_accesses_per_cycle,8
+cobar_cms,bench_barrier_release_cycles,5
+cobar_cms,bench_dma_read_beats_per_cycle,1
+cobar_cms,bench_dma_read_first_beat_cycles,14
+cobar_cms,bench_load_hits_per_cycle,1
+cobar_cms,bench_load_miss_cycles,14
+cobar_cms,bench_stores_per_cycle,1
+cobar_cms,bench_virus_end_ns,8270.5
+cobar_cms,bench_virus_start_ns,6826.01
