@@ -714,6 +714,26 @@ One row for each run of the flow that decided something, failed ones included. S
      - 0
      - 3,152 (sign-off)
      - :doc:`virus_power`
+   * - top-place-17
+     - cobar_cms
+     - detailed placement with the abstract's strip shapes kept whole (``87b4c6f``)
+     - +12.9
+     - 0
+     - (not read)
+     - (none)
+     - (none)
+     - 8,727
+     - :doc:`top_spine`
+   * - top-hold-14
+     - cobar_cms
+     - clock tree (top-cts-21), repair, global route and hold ECO on top-place-17; electrical check clean at SS, TT and FF
+     - -18.8
+     - -53
+     - +2.3 (FF)
+     - 0
+     - (none)
+     - (not read)
+     - :doc:`top_spine`
 
 RTL freeze
 ----------

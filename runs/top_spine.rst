@@ -284,3 +284,14 @@ to ``l1_rdata[52]`` and ``l1_rdata[59]``, at the inner edge of the abstract's st
 abstract had clipped both pins' own wiring: ``l1_rdata[52]``'s wire, which runs on to 0.813 um, ended at 0.5 um, with a
 0.007 um sliver of ``l1_rdata[59]``'s via landing on the next track. The line end was the clipping's, not the tile's.
 The abstract now keeps each shape that reaches into a strip whole, and the flow is running again from the floorplan.
+
+Third route of the spine
+------------------------
+
+The flow at ``87b4c6f`` ran again from the floorplan. Placement (top-place-17): +12.9 ps with ideal clocks, 50,924
+cells without taps (8,727 um2). Clock tree (top-cts-21, ``cts_skew.rpt``, at SS): top registers at 804.3 ps mean with
+162.7 ps of spread, tile registers 23.3 ps early to 3.6 ps late of that mean, bank macros spread over 71.7 ps, L1
+macros over 12.4 ps and L1 collars over 49.1 ps; ``u_tile7`` is 18.9 ps early of its target at SS (``cts.log``).
+After global route (no overflow, M3 at 28.7%) and the hold ECO (top-hold-14): setup -18.8 ps at SS on 7 endpoints
+(``u_tile3``'s ``core3_req_ready`` output, the reset synchronizer into ``u_tile7``, ``axi_bready`` into the DMA
+port), hold +10.6 ps at SS and +2.3 ps at FF, and the electrical check clean at SS, TT and FF.
