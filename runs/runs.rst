@@ -734,6 +734,17 @@ One row for each run of the flow that decided something, failed ones included. S
      - (none)
      - (not read)
      - :doc:`top_spine`
+   * - top-route-23
+     - cobar_cms
+     - detailed route of top-hold-14 through make, 12 threads: clean after 7 iterations, route stage 64 min, router peak
+       30.3 GB; extracted before the ECO
+     - -57.7
+     - -1,626
+     - -9.3 (FF)
+     - 0
+     - 0
+     - (not read)
+     - :doc:`top_spine`
 
 RTL freeze
 ----------

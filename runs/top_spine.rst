@@ -295,3 +295,43 @@ macros over 12.4 ps and L1 collars over 49.1 ps; ``u_tile7`` is 18.9 ps early of
 After global route (no overflow, M3 at 28.7%) and the hold ECO (top-hold-14): setup -18.8 ps at SS on 7 endpoints
 (``u_tile3``'s ``core3_req_ready`` output, the reset synchronizer into ``u_tile7``, ``axi_bready`` into the DMA
 port), hold +10.6 ps at SS and +2.3 ps at FF, and the electrical check clean at SS, TT and FF.
+
+Run top-route-23 routed it through make on 12 threads and ended clean (``route.log``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - iteration
+     - markers after it
+     - elapsed
+   * - 1st
+     - 16,692
+     - 19 min 4 s
+   * - 2nd
+     - 2,034
+     - 26 min 59 s
+   * - 3rd
+     - 1,095
+     - 10 min 12 s
+   * - 4th
+     - 40
+     - 4 min 24 s
+   * - 5th and 6th
+     - 2
+     - 1 min 50 s
+   * - 7th
+     - 0
+     - 33 s
+
+The route stage took 3,859.7 s (64 min) with a router peak of 30.3 GB (31.0 GB resident by ``/usr/bin/time``), against
+one iteration of 37 to 52 minutes and 19,387 markers in top-route-19. On the extracted routes, before the post-route
+ECO, setup is -57.7 ps at SS on 103 endpoints (TNS -1.626 ns) and hold -11.3 ps at SS and -9.3 ps at FF on 14
+(``eco_before.rpt``); the ECO's repair (553 cells added, 157 resized, 17 removed) brought its estimate to +1.2 ps of
+setup, +11.3 ps of hold at SS and -9.3 ps at FF on one endpoint (``eco_repaired.rpt``), and its route of 1,504 nets was
+running when this was written.
+
+``make check-tile-routing`` on this database fails as before, now with 5,655 top shapes below M6 over
+the tiles (575 to 824 shapes of 136 to 173 nets a tile): every one lies within 0.45 um of a tile's edge, inside the abstract's 0.5 um strips (M4
+1,089, M5 605, V4 450, M3 186), where the top reaches the pins and their own wiring. The check allows only one track
+beside a pin, so it stays open; whether those wires keep their spacing to the tile's own metal is for sign-off's DRC
+on the merged layout, which has not run.
