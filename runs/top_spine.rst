@@ -327,8 +327,11 @@ The route stage took 3,859.7 s (64 min) with a router peak of 30.3 GB (31.0 GB r
 one iteration of 37 to 52 minutes and 19,387 markers in top-route-19. On the extracted routes, before the post-route
 ECO, setup is -57.7 ps at SS on 103 endpoints (TNS -1.626 ns) and hold -11.3 ps at SS and -9.3 ps at FF on 14
 (``eco_before.rpt``); the ECO's repair (553 cells added, 157 resized, 17 removed) brought its estimate to +1.2 ps of
-setup, +11.3 ps of hold at SS and -9.3 ps at FF on one endpoint (``eco_repaired.rpt``), and its route of 1,504 nets was
-running when this was written.
+setup, +11.3 ps of hold at SS and -9.3 ps at FF on one endpoint (``eco_repaired.rpt``). Of 68,156 wires it kept 67,188
+and destroyed 968, and 1,504 nets were left to route. Its detailed route, though, treats the whole block again: the
+first iteration took 30 minutes and ended with 8,740 markers, as a route from guides would, and the second was running
+when this was written. So on the top the stage costs about as much as the route itself, as on the tile
+(``runs/top_eco.rst``); the extraction took 27 s, the repair 4 minutes and the global route 4.6 minutes.
 
 ``make check-tile-routing`` on this database fails as before, now with 5,655 top shapes below M6 over
 the tiles (575 to 824 shapes of 136 to 173 nets a tile): every one lies within 0.45 um of a tile's edge, inside the abstract's 0.5 um strips (M4
