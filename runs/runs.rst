@@ -745,6 +745,17 @@ One row for each run of the flow that decided something, failed ones included. S
      - 0
      - (not read)
      - :doc:`top_spine`
+   * - top-eco-2
+     - cobar_cms
+     - post-route ECO on top-route-23 through make (553 cells added, 157 resized, 1,504 nets routed, clean, 1 h 21 min),
+       then final and GDS; figures from the final database's own report
+     - -19.4
+     - -65
+     - -7.5 (FF)
+     - 0
+     - 0
+     - (not read)
+     - :doc:`top_spine`
 
 RTL freeze
 ----------

@@ -329,8 +329,12 @@ ECO, setup is -57.7 ps at SS on 103 endpoints (TNS -1.626 ns) and hold -11.3 ps 
 (``eco_before.rpt``); the ECO's repair (553 cells added, 157 resized, 17 removed) brought its estimate to +1.2 ps of
 setup, +11.3 ps of hold at SS and -9.3 ps at FF on one endpoint (``eco_repaired.rpt``). Of 68,156 wires it kept 67,188
 and destroyed 968, and 1,504 nets were left to route. Its detailed route, though, treats the whole block again: the
-first iteration took 30 minutes and ended with 8,740 markers, as a route from guides would, and the second was running
-when this was written. So on the top the stage costs about as much as the route itself, as on the tile
+first iteration took 30 minutes and ended with 8,740 markers, as a route from guides would. It then fell to 873, 753,
+16 and 0: the stage ended clean after 4,795 s of detailed route and 4,806 s in all (1 h 21 min by ``/usr/bin/time``,
+33.4 GB resident), and ``final`` and the GDS followed (top-eco-2). The final database's own report with SPEF read per
+corner (``final_summary.rpt``) has setup -19.4 ps at SS on 7 endpoints, six of them AXI inputs into the DMA port's
+first registers (``axi_awlen[6]`` the worst) and one crossbar path at -0.7 ps, and hold +13.6 ps at SS and -7.5 ps at FF
+on one endpoint (``core3_req_addr[8]`` into ``u_tile3``). Sign-off has not run on it. So on the top the stage costs about as much as the route itself, as on the tile
 (``runs/top_eco.rst``); the extraction took 27 s, the repair 4 minutes and the global route 4.6 minutes.
 
 ``make check-tile-routing`` on this database fails as before, now with 5,655 top shapes below M6 over
