@@ -342,3 +342,13 @@ the tiles (575 to 824 shapes of 136 to 173 nets a tile): every one lies within 0
 1,089, M5 605, V4 450, M3 186), where the top reaches the pins and their own wiring. The check allows only one track
 beside a pin, so it stays open; whether those wires keep their spacing to the tile's own metal is for sign-off's DRC
 on the merged layout, which has not run.
+
+Checks of ``signoff`` run on that database with ``--only`` (``build/cobar_cms/so_logic``): lock, size, equiv,
+structure, placement and grid pass; crossings fails on 32 paths from ``scan_in`` into the tiles' scan inputs, which
+the functional SDC now waives for setup and the check therefore takes as asynchronous, with no ``[[crossing]]`` entry
+for them. No other check has run on it.
+
+.. image:: top_eco2.png
+   :width: 300
+
+The routed top of top-eco-2 from its GDS (``make top-final-picture``): M3 blue, M4 green, M5 orange, M6 red.
