@@ -52,20 +52,30 @@ proc eco_changed_cells {} {
 }
 
 # Legalize the new and resized cells, with every other cell locked in place
+# Each new or resized cell keeps a site free on either side. Abutted, a new
+# delay cell can take every access point of its neighbour's pin: the router
+# then stops on that pin (DRT-1231), as it did on u_bank2.ram_wdata_q[23]/D
+# among the 731 delay cells of top-eco-3.
 proc eco_legalize {} {
   set block [ord::get_db_block]
   global_connect
   set locked {}
+  set padded {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {![dict exists $::eco_cells $name]} continue
-    if {[lindex [dict get $::eco_cells $name] 0] ne [[$inst getMaster] getName]} continue
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
+    if {[dict exists $::eco_cells $name] && [lindex [dict get $::eco_cells $name] 0] eq [[$inst getMaster] getName]} {
+      if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+      }
+    } elseif {[$inst getPlacementStatus] eq "PLACED" && ![[$inst getMaster] isBlock]} {
+      dpl::set_padding_inst $inst 1 1
+      lappend padded $inst
     }
   }
+  puts "eco: [llength $padded] new or resized cells legalized with a site either side"
   detailed_placement
+  foreach inst $padded { dpl::set_padding_inst $inst 0 0 }
   foreach inst $locked { $inst setPlacementStatus PLACED }
   check_placement -verbose
 }
@@ -147,19 +157,28 @@ proc eco_restore_wires {nets file} {
 # The router keeps the wires it reads, but it runs pin access and track
 # assignment for the whole block, its first three iterations sweep every
 # gcell, and its checker finds markers in wiring that nobody changed (517 on
-# the signed-off tile), which the later iterations rip up. A pin that it then
-# finds without access point (DRT-1231) has its net's wires destroyed, and the
-# route runs again, up to three times.
+# the signed-off tile), which the later iterations rip up. It can stop on a
+# pin without access point (DRT-1231) of a cell that the ECO did not touch
+# (u_bank2.ram_wdata_q[23]/D in the third iteration of top-eco-3, twice). Its
+# error carries only the code, so each attempt's messages are copied to a file
+# of their own (tee), the pin is read from there, the wires of every net on
+# that pin's cell are destroyed, and the route runs again, up to three times.
 proc eco_route {report_dir iterations} {
   set block [ord::get_db_block]
   set attempt 1
-  while {[catch {detailed_route -output_drc $report_dir/eco_route_drc.rpt -output_maze $report_dir/eco_route_maze.log \
-                   -droute_end_iter $iterations -drc_report_iter_step 10 -verbose 1} message]} {
-    if {![regexp {DRT-1231.*?Pin (\S+) does not have access point} $message -> pin_name]} {
-      error "eco: detailed route failed: $message"
+  while 1 {
+    set route_log $report_dir/eco_route_attempt_$attempt.log
+    set command [list detailed_route -output_drc $report_dir/eco_route_drc.rpt -output_maze $report_dir/eco_route_maze.log \
+                   -droute_end_iter $iterations -drc_report_iter_step 10 -verbose 1]
+    if {![catch {tee -file $route_log $command} message]} break
+    set channel [open $route_log]
+    set text [read $channel]
+    close $channel
+    if {![regexp {DRT-1231\] Pin (\S+) does not have access point} $text -> pin_name]} {
+      error "eco: detailed route failed: $message (messages in $route_log)"
     }
     if {$attempt >= 3} {
-      error "eco: pin $pin_name still without access after $attempt attempts"
+      error "eco: pin $pin_name without access in attempt $attempt (messages in $route_log)"
     }
     set split [string last / $pin_name]
     set inst_name [string range $pin_name 0 [expr {$split - 1}]]
@@ -168,12 +187,17 @@ proc eco_route {report_dir iterations} {
     if {$inst eq "NULL"} {
       error "eco: no instance $inst_name for pin $pin_name"
     }
-    set net [[$inst findITerm [string range $pin_name [expr {$split + 1}] end]] getNet]
-    if {$net eq "NULL" || [$net getWire] eq "NULL"} {
+    set destroyed {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
+      odb::dbWire_destroy [$net getWire]
+      lappend destroyed [$net getName]
+    }
+    if {![llength $destroyed]} {
       error "eco: pin $pin_name has no wired net to route again"
     }
-    odb::dbWire_destroy [$net getWire]
     incr attempt
-    puts "eco: no access to $pin_name, wires of [$net getName] destroyed, attempt $attempt"
+    puts "eco: no access to $pin_name, wires of $destroyed destroyed, attempt $attempt"
   }
 }
