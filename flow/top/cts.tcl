@@ -381,10 +381,17 @@ proc tile_lateness {} {
 # Hang each tile on the spine trunk
 # A tile's registers sit one tile latency behind its clock pin, so the pin
 # must be clocked about that much before the top's registers. Only the trunk
-# is that early, and a chain spans the way to each tile. The chain uses BUFx12
-# because every stage of it costs delay: about 75 ps per 42 um with BUFx2 and
-# 57 ps per 48 um with BUFx12 at SS on the way to the far tiles.
-set tile_chain_buffer $clock_root_buffer
+# is that early, and a chain spans the way to each tile. Every stage of it
+# costs delay: about 75 ps per 42 um with BUFx2 and 57 ps per 48 um with BUFx12
+# at SS on the way to the far tiles. The chain's wires take the same time at
+# every corner while its buffers take about half at FF, so a tile fitted at SS
+# comes late at FF by its wire's share: with BUFx12 the tiles came 5 to 26 ps
+# late at FF (top-cts-22). BUFx6f drives the same wires with less of their
+# delay in the wire: on one tree (the 50 um trial of runs/top_signoff.rst) the
+# latest tile came 11.4 ps late at FF against 23.3 with BUFx12, with one root
+# delay buffer against two and the tiles 7 to 20 ps early at SS with both. BUFx4
+# was too slow: five root delay buffers.
+set tile_chain_buffer BUFx6f_ASAP7_75t_R
 set register_means {}
 foreach corner $repair_corners {
   dict set register_means $corner [mean_clock_arrival clk $corner]

@@ -54,18 +54,86 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
 set ::clock_tree_built 1
 set_propagated_clock [all_clocks]
 
-# Split the long leaf wires
+# Split the long leaf nets
 # The builder stops a gated branch's tree at about 15 sinks whatever their
 # spread, and the flops of one crossbar FIFO entry or port stand along the
 # data path, so leaf nets reached 111 um and their clock pins saw up to
 # 105.9 ps of slew at TT on the routed top (sign-off's clocks check on
-# top-eco-2, 130 pins over its 60 ps). Buffers every 30 um brought the worst
-# estimate at SS to 50.2 ps but cut the trunk too: the median register came
-# 185 ps later and the spread grew from 128 to 345 ps (top-cts-22), which
-# cost setup at the outputs and hold at the tiles' inputs. Every 50 um gives
-# 55.3 ps with 97 buffers, 49 ps of latency and a spread of 185 ps
+# top-eco-2, 130 pins over its 60 ps). repair_clock_nets cuts every long clock
+# wire, the tree's upper levels too: at 30 um it put the median register 185 ps
+# later and spread the registers over 345 ps (top-cts-22), at 50 um 49 ps later
+# over 185 ps. A buffer in front of each part of a long leaf put that leaf's
+# registers 33 to 41 ps behind the others. So each long leaf's driver is copied
+# instead, with no stage added: the flops of a leaf whose net spans more than
+# leaf_span_limit are cut in halves along the longer side until each part is
+# within it, the driver moves to the centre of the first part and a copy of it,
+# fed from the same net, stands at the centre of each other part. Where the
+# driver also feeds clock gates, it stays, and every part gets a copy. On the
+# builder's tree of top-place-18 this left one register clock pin over 60 ps on
+# the estimate at SS (against 258) with the median register 3.6 ps later and a
+# spread of 143 ps (against 128), cloning 153 drivers on 145 nets
 # (runs/top_signoff.rst).
-repair_clock_nets -max_wire_length 50
+set leaf_span_limit 40.0
+proc leaf_parts {pins limit} {
+  set xs [lmap pin $pins { lindex $pin 1 }]
+  set ys [lmap pin $pins { lindex $pin 2 }]
+  set dx [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set dy [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {$dx + $dy <= $limit || [llength $pins] < 2} { return [list $pins] }
+  set index [expr {$dx >= $dy ? 1 : 2}]
+  set sorted [lsort -real -index $index $pins]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [leaf_parts [lrange $sorted 0 [expr {$half - 1}]] $limit] [leaf_parts [lrange $sorted $half end] $limit]]
+}
+set long_leaves {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || [llength [$net getBTerms]]} continue
+  set bbox [$net getTermBBox]
+  if {([$bbox dx] + [$bbox dy]) / double([$block getDbUnitsPerMicron]) <= $leaf_span_limit} continue
+  set driver ""
+  set pins {}
+  set others 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { set driver $iterm; continue }
+    if {![$iterm isInputSignal]} continue
+    if {[cell_class [[$iterm getInst] getMaster]] ne "flop"} { incr others; continue }
+    lassign [$iterm getAvgXY] ok x y
+    lappend pins [list $iterm $x $y]
+  }
+  if {$driver eq "" || ![llength $pins] || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+  lappend long_leaves [list $net $driver $pins $others]
+}
+set clones 0
+foreach leaf $long_leaves {
+  lassign $leaf net driver pins others
+  set inst [$driver getInst]
+  set master [$inst getMaster]
+  set input [[$inst findITerm A] getNet]
+  set first [expr {$others == 0}]
+  foreach part [leaf_parts $pins [expr {$leaf_span_limit * [$block getDbUnitsPerMicron]}]] {
+    set x [expr {round([tcl::mathop::+ {*}[lmap pin $part { lindex $pin 1 }]] / [llength $part]) - [$master getWidth] / 2}]
+    set y [expr {round([tcl::mathop::+ {*}[lmap pin $part { lindex $pin 2 }]] / [llength $part]) - [$master getHeight] / 2}]
+    if {$first} {
+      $inst setLocation $x $y
+      set first 0
+      continue
+    }
+    set clone [odb::dbInst_create $block $master leaf_clone_$clones]
+    $clone setLocation $x $y
+    $clone setPlacementStatus PLACED
+    [$clone findITerm A] connect $input
+    set output [odb::dbNet_create $block leaf_clone_net_$clones]
+    $output setSigType CLOCK
+    [$clone findITerm Y] connect $output
+    foreach pin $part {
+      set iterm [lindex $pin 0]
+      $iterm disconnect
+      $iterm connect $output
+    }
+    incr clones
+  }
+}
+puts "cts: [llength $long_leaves] leaf nets over $leaf_span_limit um, $clones drivers copied"
 report_stage_time clock_tree $start
 
 # Legalize the clock buffers
