@@ -239,3 +239,106 @@ stopped on the same ``DRT-1231`` on ``u_bank2.ram_wdata_q[23]$_SDFF_PN0_/D`` (3,
 changed to read the pin from the session's log, but the log did not yet hold the error's line when the handler read it,
 so the change was taken back. A net's wires are not what a pin's access depends on in any case, so the next build has
 to look at that flop's neighbours among the 731 delay cells, and at why hold repair needs so many.
+
+Third closing build
+-------------------
+
+Leaf nets of the clock tree
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``repair_clock_nets`` cuts every clock wire longer than its limit, the tree's upper levels as much as its leaves; it
+stops (RSZ-3006) when those nets are marked ``dont_touch``, so it cannot be kept to the leaves. Three ways of mending
+only the long leaf nets were run on the builder's tree of top-place-18 (the tree of the first row above, ``ctsC``), in
+one session each (``estimate_parasitics -placement``, worst clock-pin slew of the top's flops at SS, their clock
+arrival at SS):
+
+.. list-table::
+   :header-rows: 1
+
+   * - on the leaf nets over the limit
+     - cells put in
+     - worst slew (ps)
+     - pins over 60 ps
+     - arrival min / median / max (ps)
+   * - nothing (as top-cts-21)
+     - 0
+     - 114.4
+     - 258
+     - 556.4 / 624.6 / 684.2
+   * - a BUFx4 in front of each part, 40 um
+     - 299 on 146 nets
+     - 80.5
+     - 100
+     - 556.7 / 628.2 / 721.0
+   * - a BUFx4 in front of each part, 30 um
+     - 659 on 309 nets
+     - 75.7
+     - 211
+     - 558.1 / 632.7 / 721.0
+   * - a copy of the driver at each part but the first, 40 um, nets of two parts or more
+     - 153 on 98 nets
+     - 114.4
+     - 196
+     - 554.9 / 627.8 / 699.9
+   * - the driver moved to the first part and a copy at each other, 40 um, every net over 40 um
+     - 153 on 145 nets
+     - 114.4
+     - 1
+     - 557.4 / 628.2 / 700.6
+   * - the same, 30 um
+     - 350 on 308 nets
+     - 114.4
+     - 1
+     - 561.4 / 630.2 / 700.8
+
+A part is a set of the leaf's flops within the limit (half-perimeter), cut in halves along the longer side. A buffer in
+front of each part put that leaf's registers 32.7 to 41 ps behind the others, and left pins over 60 ps where the flops
+stand close together but far from their driver. Moving the driver to its flops and copying it for the other parts
+adds no stage: one pin was left over 60 ps, on the one net skipped there, a BUFx12 that feeds nine clock gates and one
+flop 94.5 um away. ``flow/top/cts_tree.tcl`` now does this at 40 um, and copies the driver for every part where it
+also feeds clock gates, which covers that net.
+
+Tile clock chains
+~~~~~~~~~~~~~~~~~
+
+``flow/top/cts.tcl`` ran on one tree (the 50 um trial's, ``ctsE``) with three cells for the tiles' clock chains, each in
+a session of its own on 3 threads; the offsets are the tiles' registers against the top's mean (``cts.log``, "registers
+early by", positive early):
+
+.. list-table::
+   :header-rows: 1
+
+   * - chain cell
+     - root delay buffers
+     - top register mean SS / FF (ps)
+     - tiles at SS (ps early)
+     - tiles at FF (ps early)
+   * - BUFx12 (the second build's)
+     - 2
+     - 761.3 / 402.6
+     - -0.6 to 21.0
+     - -23.3 to -6.3
+   * - BUFx6f
+     - 1
+     - 729.7 / 386.2
+     - 6.9 to 20.4
+     - -11.4 to 5.4
+   * - BUFx4
+     - 5
+     - 855.6 / 451.5
+     - -9.8 to 14.7
+     - -8.9 to 5.8
+
+A chain's wires take the same time at both corners and its buffers about half at FF, so a chain fitted at SS comes
+late at FF by the share of its delay that is wire. A weaker buffer puts more of each stage in the cell: BUFx6f halves
+the latest tile's lateness at FF and needs one root delay buffer fewer; BUFx4 is better again at FF but so slow that
+the top's registers had to come 126 ps later, which the derates would charge on every path. The flow now uses BUFx6f.
+
+ECO route
+~~~~~~~~~
+
+``eco_route`` (``flow/common/eco.tcl``) copies each detailed-route attempt's messages to a file of its own
+(``tee -file``), reads a DRT-1231 pin from there, destroys the wires of every net on that pin's cell and routes again,
+up to three attempts; it was tried on a stand-in for the router that stops once with DRT-1231 on a tile flop, and
+destroyed that flop's five nets' wires and went on. ``eco_legalize`` keeps a site free on either side of each new or
+resized cell, so that a delay cell no longer abuts a flop's pin.
