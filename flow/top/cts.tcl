@@ -113,12 +113,13 @@ proc source_times {net} {
 }
 
 # Chain length that best fits the targets at both corners, and its worst error
-proc chain_fit {times targets taps {minimum 0}} {
+proc chain_fit {times targets taps {minimum 0} {chains ""}} {
+  if {$chains eq ""} { set chains $::chain_delays }
   set best $minimum
   set best_error 1e9
   for {set count $minimum} {$count <= max($minimum, $::chain_limit)} {incr count} {
     set error 0
-    foreach time $times target $targets tap $taps chain $::chain_delays {
+    foreach time $times target $targets tap $taps chain $chains {
       set error [expr {max($error, abs($time + $tap + $count * $chain - $target))}]
     }
     if {$error < $best_error} { set best $count; set best_error $error }
@@ -226,14 +227,19 @@ proc remove_tap {name cells} {
   }
 }
 
-# Correct each chain's length by the delays seen, in two rounds
+# Correct each chain's length by the delays seen, in up to six rounds
 # The tap's own delay is taken from the measurement on the same net, so
 # that a correction does not carry a guess from one distance to another.
 # Every pin is measured before any tap is rebuilt, because a rebuilt tap
 # drops the estimated parasitics of the tree net it hangs on, and every pin
-# below that net then reads early until the next estimate.
+# below that net then reads early until the next estimate. Once a chain has
+# been measured at two lengths, the delay of one more stage is taken from those
+# two measurements: a stage adds less the more stages share the way, and the
+# fixed guess of a BUFx12's delay left the tiles 27 to 33 ps off their targets
+# after two rounds of BUFx6f chains (the first attempt of the third build).
+set tap_history {}
 proc correct_taps {names} {
-  for {set round 0} {$round < 2} {incr round} {
+  for {set round 0} {$round < 6} {incr round} {
     set measured {}
     foreach name $names {
       dict set measured $name [lmap corner $::repair_corners { pin_clock_arrival [sink_pin $name] $corner }]
@@ -242,11 +248,19 @@ proc correct_taps {names} {
     foreach name $names {
       lassign [dict get $::taps $name] prefix net count cells minimum chain_cell
       set pins [dict get $measured $name]
+      set chains $::chain_delays
+      if {[dict exists $::tap_history $name]} {
+        lassign [dict get $::tap_history $name] old_count old_pins
+        if {$old_count != $count} {
+          set chains [lmap pin $pins old $old_pins { expr {max(3.0, ($pin - $old) / double($count - $old_count))} }]
+        }
+      }
+      dict set ::tap_history $name [list $count $pins]
       set targets [dict get $::targets $name]
       set errors [lmap pin $pins target $targets { expr {$pin - $target} }]
       if {max(abs([lindex $errors 0]), abs([lindex $errors 1])) <= 10} continue
-      set fixed [lmap pin $pins time [source_times $net] chain $::chain_delays { expr {$pin - $time - $count * $chain} }]
-      lassign [chain_fit [source_times $net] $targets $fixed $minimum] best error
+      set fixed [lmap pin $pins time [source_times $net] chain $chains { expr {$pin - $time - $count * $chain} }]
+      lassign [chain_fit [source_times $net] $targets $fixed $minimum $chains] best error
       if {$best == $count} continue
       remove_tap $name $cells
       puts "cts: $name off by [format {%.1f %.1f} {*}$errors] ps, chain from [$net getName] $count -> $best"
