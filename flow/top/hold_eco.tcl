@@ -40,8 +40,25 @@ set setup_factor 2.0
 set setup_guard $setup_margin
 set passes 6
 
-# The delay cell for a need in ps: the longer cells for the larger needs
-proc delay_cell_for {need} {
+# Pins that load a delay cell too much for its tables
+# A delay cell drives only the pin that it delays, and the HB cells are made for
+# about 1 fF. A tile's address input loads 6.6 fF in its view: there an HB1xp67
+# took 102 ps at SS for 12 ps of hold at FF and broke the input's setup by 67 ps
+# (the 50 um trial, u_tile7/core_req_addr[8]). Such a pin gets a BUFx2 first
+# (about 42 ps at SS and 21 at FF into 6 fF), which asks setup room for at
+# least heavy_pin_gain at FF, and any further delay goes in front of it in a
+# later pass, where the load is the buffer's input.
+set heavy_pin_load 3.0
+set heavy_pin_cell BUFx2_ASAP7_75t_$vt_primary
+set heavy_pin_gain 21.0
+proc heavy_pin {pin} {
+  if {[catch {get_property [$pin liberty_port] capacitance} load]} { return 0 }
+  return [expr {$load > $::heavy_pin_load}]
+}
+
+# The delay cell for a need in ps at a pin: the longer cells for the larger needs
+proc delay_cell_for {need pin} {
+  if {[heavy_pin $pin]} { return $::heavy_pin_cell }
   set cells $::delay_cells
   if {$need > 45} { return [lindex $cells 3] }
   if {$need > 30} { return [lindex $cells 2] }
@@ -63,11 +80,18 @@ proc path_input_pins {path_end} {
 
 # The first of those pins whose setup slack covers the delay; none when no pin
 # on the path has the room
+# The setup check counts the chosen cell's own delay at FF where that is more
+# than the need: an HB1xp67 takes about 17 ps at FF and 30 to 50 at SS however
+# little hold is missing, and pins chosen for 2 x 12 ps of need lost 51 ps of
+# setup to one (u_tile3/core_req_addr[9] in the 50 um trial).
+set delay_cell_gain [dict create HB1xp67_ASAP7_75t_$vt_primary 17.0 HB2xp67_ASAP7_75t_$vt_primary 25.0 \
+  HB3xp67_ASAP7_75t_$vt_primary 33.0 HB4xp67_ASAP7_75t_$vt_primary 41.0 $heavy_pin_cell $heavy_pin_gain]
 proc branch_pin {pins need} {
   foreach pin $pins {
     set slack [get_property $pin slack_max]
     if {$slack eq "" || $slack > 1e20} continue
-    if {$slack >= $::setup_factor * $need + $::setup_guard} { return $pin }
+    set delay [expr {max($need, [dict get $::delay_cell_gain [delay_cell_for $need $pin]])}]
+    if {$slack >= $::setup_factor * $delay + $::setup_guard} { return $pin }
   }
   return ""
 }
@@ -123,7 +147,7 @@ for {set pass 1} {$pass <= $passes} {incr pass} {
     lassign $entry pin need
     set net [get_full_name [get_nets -of_objects $pin]]
     set name [format "hold_eco_%d_%d_" $pass $count]
-    insert_buffer -buffer_cell [delay_cell_for $need] -net $net -load_pins [list $pin_name] -buffer_name $name
+    insert_buffer -buffer_cell [delay_cell_for $need $pin] -net $net -load_pins [list $pin_name] -buffer_name $name
     lappend inserted $name
     incr count
   }
