@@ -51,8 +51,8 @@ proc eco_changed_cells {} {
   return $changed
 }
 
-# Legalize the new and resized cells, with every other cell locked in place
-# Each new or resized cell keeps a site free on either side. Abutted, a new
+# Legalize the new, resized and moved cells, with every other cell locked in place
+# Each new, resized or moved cell keeps a site free on either side. Abutted, a new
 # delay cell can take every access point of its neighbour's pin: the router
 # then stops on that pin (DRT-1231), as it did on u_bank2.ram_wdata_q[23]/D
 # among the 731 delay cells of top-eco-3.
@@ -63,7 +63,7 @@ proc eco_legalize {} {
   set padded {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[dict exists $::eco_cells $name] && [lindex [dict get $::eco_cells $name] 0] eq [[$inst getMaster] getName]} {
+    if {[dict exists $::eco_cells $name] && [dict get $::eco_cells $name] eq [eco_cell_state $inst]} {
       if {[$inst getPlacementStatus] eq "PLACED"} {
         $inst setPlacementStatus LOCKED
         lappend locked $inst

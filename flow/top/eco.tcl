@@ -31,6 +31,61 @@ foreach name {TOP_ECO_ITERATIONS TOP_ECO_KEEP_MARKERS} {
   }
 }
 
+# Bring the buffers of the tiles' outputs to the tiles' pins
+# buffer_ports puts each output's buffer at its port on the die's edge, so a
+# tile's output drives the wire across its L1 macro, about 45 um and 10 fF, from
+# a driver that its view gives 3.2 ps a fF at SS: core4_req_ready took 840 ps
+# from the tile's clock pin into that wire at global route of the third build,
+# against 774 ps into 1.44 fF, and missed setup by 28.9 ps. Each such buffer on
+# an output whose setup slack at SS is under tile_output_slack moves to just
+# outside its tile's pin, and drives the wire itself; both nets are routed again.
+set tile_output_slack 30.0
+proc move_tile_output_buffers {file} {
+  set block [ord::get_db_block]
+  set channel [open $file w]
+  puts $channel [format "%-24s %-20s %9s %10s %10s" port buffer slack_ps from_um to_um]
+  set moved 0
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "OUTPUT"} continue
+    set net [$bterm getNet]
+    if {$net eq "NULL"} continue
+    set drivers {}
+    foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { lappend drivers $iterm } }
+    if {[llength $drivers] != 1} continue
+    set buffer [[lindex $drivers 0] getInst]
+    if {[cell_class [$buffer getMaster]] ne "buffer"} continue
+    set input [[$buffer findITerm A] getNet]
+    if {$input eq "NULL"} continue
+    set tile_pin ""
+    set loads 0
+    foreach iterm [$input getITerms] {
+      if {[$iterm isOutputSignal] && [[[$iterm getInst] getMaster] getName] eq $::tile_master} { set tile_pin $iterm }
+      if {[$iterm isInputSignal]} { incr loads }
+    }
+    if {$tile_pin eq "" || $loads != 1} continue
+    set slack [get_property [get_pins [$buffer getName]/Y] slack_max]
+    if {$slack eq "" || $slack >= $::tile_output_slack} continue
+    set tile_box [[$tile_pin getInst] getBBox]
+    lassign [$tile_pin getAvgXY] ok x y
+    set master [$buffer getMaster]
+    set gap [expr {round(1.0 * [$block getDbUnitsPerMicron])}]
+    if {$x - [$tile_box xMin] > [$tile_box xMax] - $x} {
+      set new_x [expr {[$tile_box xMax] + $gap}]
+    } else {
+      set new_x [expr {[$tile_box xMin] - $gap - [$master getWidth]}]
+    }
+    set new_y [expr {$y - [$master getHeight] / 2}]
+    lassign [$buffer getLocation] old_x old_y
+    $buffer setLocation $new_x $new_y
+    puts $channel [format "%-24s %-20s %9.1f %10s %10s" [$bterm getName] [$buffer getName] $slack \
+      [format "%.1f,%.1f" [expr {$old_x / 1000.0}] [expr {$old_y / 1000.0}]] [format "%.1f,%.1f" [expr {$new_x / 1000.0}] [expr {$new_y / 1000.0}]]]
+    incr moved
+  }
+  close $channel
+  puts "eco: $moved output buffers moved to their tiles' pins, listed in $file"
+  return $moved
+}
+
 # Extract the routed top in a session of its own
 # Extraction drops the router's patches (see final.tcl), so it must not
 # run in the session that routes the database again.
@@ -75,6 +130,9 @@ foreach corner $repair_corners {
   read_spef -corner $corner $eco_spef
 }
 report_corner_slack $report_dir/eco_detached.rpt "Wires detached"
+# The moved buffers' two nets keep their extracted parasitics until they are
+# routed again, so repair below sees those outputs as before the move.
+move_tile_output_buffers $report_dir/eco_moves.rpt
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 allow_vt {L}
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_passes 200
