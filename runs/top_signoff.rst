@@ -342,3 +342,32 @@ ECO route
 up to three attempts; it was tried on a stand-in for the router that stops once with DRT-1231 on a tile flop, and
 destroyed that flop's five nets' wires and went on. ``eco_legalize`` keeps a site free on either side of each new or
 resized cell, so that a delay cell no longer abuts a flop's pin.
+
+Third build, clock tree to hold ECO
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make top-final`` from top-place-18 with the flow of ``b3ffe73`` to ``6c28619`` (clock tree, taps, hold ECO above),
+8 threads. A first attempt of the taps stage (flow ``f59c4c5``) was stopped: the BUFx6f chains, corrected by the fixed
+guess of a BUFx12 stage, ended 27 to 33 ps off their targets after two rounds.
+
+* Clock tree (top-cts-23): 145 leaf nets over 40 um, 154 drivers copied; on the estimate at SS the worst clock pin of
+  the top's flops 48.3 ps, none over 60 ps, 8 leaf nets over 40 um (at most 43.2 um); register arrival 504.1 / 589.0 /
+  674.3 ps before the taps (``scratch`` measurement on the stage's database, the same settings).
+* Taps: the tiles hang on BUFx6f chains of 5 to 17 stages; five root delay buffers put the top's registers at a mean
+  of 773.0 ps at SS and 411.9 ps at FF (818.0 and 424.0 in the second build). The tiles' registers are 11.4 ps late to
+  10.8 ps early at SS and 0.8 ps late to 9.6 ps early at FF (``cts.log``); in ``cts_skew.rpt`` the top's registers
+  spread 170.2 ps at SS (348.4 in the second build) and the tiles' 26.1 ps at SS and 9.1 ps at FF.
+* Repair (top-repair-23): setup -50.5 ps at SS on 8 endpoints, hold -0.0 ps at FF, 379 s.
+* Global route and its repair (top-grt-18): setup -28.9 ps at SS on 8 endpoints, every one a tile's
+  ``core_req_ready`` into its output port; hold -25.5 ps at SS and -43.3 ps at FF on 420 endpoints before the hold ECO.
+* Hold ECO (top-hold-17): 1,619 delay cells; setup unchanged at -28.9 ps at SS, hold +3.9 ps at SS and -9.4 ps at FF
+  on one endpoint; four endpoints without a branch that has room, all scan inputs of DMA flops; no tile input among
+  them. On the second build's tree 28 tile inputs missed hold at this point.
+
+The tiles' ``core_req_ready`` outputs (``u_tile4``: 839.7 ps from the tile's clock pin to its pin at SS, the output
+budget 500 ps) are driven by the tile's own output driver across the 45 um from the tile's pin past its L1 macro to the
+buffer that ``buffer_ports`` put at the port. The tile's view gives that driver 774.3 ps into 1.44 fF and 808.3 ps into
+11.52 fF. The post-route ECO therefore moves the buffer of each tile-driven output with under 30 ps of setup at SS to
+just outside its tile's pin (``flow/top/eco.tcl``); on the placement estimate of this build's hold database the eight
+``core*_req_ready`` outputs gained about 28 ps each (-50.5 to -22.0 ps at the worst). Tried on top-route-24 up to the
+restore of the wires: eight buffers moved and legalized, 16 nets to route again.
