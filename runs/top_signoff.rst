@@ -346,8 +346,8 @@ resized cell, so that a delay cell no longer abuts a flop's pin.
 Third build, clock tree to hold ECO
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``make top-final`` from top-place-18 with the flow of ``b3ffe73`` to ``6c28619`` (clock tree, taps, hold ECO above),
-8 threads. A first attempt of the taps stage (flow ``f59c4c5``) was stopped: the BUFx6f chains, corrected by the fixed
+``make top-final`` from top-place-18 with the flow of ``556b78b`` to ``6c28619`` (clock tree, taps and hold ECO above),
+8 threads. A first attempt of the taps stage (flow ``556b78b``) was stopped: the BUFx6f chains, corrected by the fixed
 guess of a BUFx12 stage, ended 27 to 33 ps off their targets after two rounds.
 
 * Clock tree (top-cts-23): 145 leaf nets over 40 um, 154 drivers copied; on the estimate at SS the worst clock pin of
