@@ -357,7 +357,7 @@ guess of a BUFx12 stage, ended 27 to 33 ps off their targets after two rounds.
   of 773.0 ps at SS and 411.9 ps at FF (818.0 and 424.0 in the second build). The tiles' registers are 11.4 ps late to
   10.8 ps early at SS and 0.8 ps late to 9.6 ps early at FF (``cts.log``); in ``cts_skew.rpt`` the top's registers
   spread 170.2 ps at SS (348.4 in the second build) and the tiles' 26.1 ps at SS and 9.1 ps at FF.
-* Repair (top-repair-23): setup -50.5 ps at SS on 8 endpoints, hold -0.0 ps at FF, 379 s.
+* Repair after the tree: setup -50.5 ps at SS on 8 endpoints, hold -0.0 ps at FF, 379 s.
 * Global route and its repair (top-grt-18): setup -28.9 ps at SS on 8 endpoints, every one a tile's
   ``core_req_ready`` into its output port; hold -25.5 ps at SS and -43.3 ps at FF on 420 endpoints before the hold ECO.
 * Hold ECO (top-hold-17): 1,619 delay cells; setup unchanged at -28.9 ps at SS, hold +3.9 ps at SS and -9.4 ps at FF
