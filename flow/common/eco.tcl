@@ -158,11 +158,15 @@ proc eco_restore_wires {nets file} {
 # assignment for the whole block, its first three iterations sweep every
 # gcell, and its checker finds markers in wiring that nobody changed (517 on
 # the signed-off tile), which the later iterations rip up. It can stop on a
-# pin without access point (DRT-1231) of a cell that the ECO did not touch
-# (u_bank2.ram_wdata_q[23]/D in the third iteration of top-eco-3, twice). Its
-# error carries only the code, so each attempt's messages are copied to a file
-# of their own (tee), the pin is read from there, the wires of every net on
-# that pin's cell are destroyed, and the route runs again, up to three times.
+# pin without access point (DRT-1231) of a net that the ECO did not touch, once
+# a later iteration rips that net up (u_bank2.ram_wdata_q[23]/D in the third
+# iteration of top-eco-3, twice; two SI pins of crossbar FIFO flops, printed by
+# two threads, in the third iteration of top-eco-4). Its error carries only the
+# code, so each attempt's messages are copied to a file of their own (tee) and
+# every such pin is read from there. After the first stop the wires of every
+# net on those pins' cells are destroyed; after a second, the wires of every
+# signal net, so that the last attempt routes the whole block on its guides,
+# which leaves no net with wires and without access points.
 proc eco_route {report_dir iterations} {
   set block [ord::get_db_block]
   set attempt 1
@@ -174,30 +178,42 @@ proc eco_route {report_dir iterations} {
     set channel [open $route_log]
     set text [read $channel]
     close $channel
-    if {![regexp {DRT-1231\] Pin (\S+) does not have access point} $text -> pin_name]} {
+    set pin_names [lsort -unique [regexp -all -inline {DRT-1231\] Pin \S+ does not have access point} $text]]
+    set pin_names [lmap line $pin_names { lindex [regexp -inline {Pin (\S+) does not} $line] 1 }]
+    if {![llength $pin_names]} {
       error "eco: detailed route failed: $message (messages in $route_log)"
     }
     if {$attempt >= 3} {
-      error "eco: pin $pin_name without access in attempt $attempt (messages in $route_log)"
-    }
-    set split [string last / $pin_name]
-    set inst_name [string range $pin_name 0 [expr {$split - 1}]]
-    set inst [$block findInst $inst_name]
-    if {$inst eq "NULL"} { set inst [$block findInst [string map {\\ {}} $inst_name]] }
-    if {$inst eq "NULL"} {
-      error "eco: no instance $inst_name for pin $pin_name"
+      error "eco: pins $pin_names without access in attempt $attempt (messages in $route_log)"
     }
     set destroyed {}
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
-      odb::dbWire_destroy [$net getWire]
-      lappend destroyed [$net getName]
+    if {$attempt == 1} {
+      foreach pin_name $pin_names {
+        set split [string last / $pin_name]
+        set inst_name [string range $pin_name 0 [expr {$split - 1}]]
+        set inst [$block findInst $inst_name]
+        if {$inst eq "NULL"} { set inst [$block findInst [string map {\\ {}} $inst_name]] }
+        if {$inst eq "NULL"} {
+          error "eco: no instance $inst_name for pin $pin_name"
+        }
+        foreach iterm [$inst getITerms] {
+          set net [$iterm getNet]
+          if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
+          odb::dbWire_destroy [$net getWire]
+          lappend destroyed [$net getName]
+        }
+      }
+    } else {
+      foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
+        odb::dbWire_destroy [$net getWire]
+        lappend destroyed [$net getName]
+      }
     }
     if {![llength $destroyed]} {
-      error "eco: pin $pin_name has no wired net to route again"
+      error "eco: pins $pin_names have no wired net to route again"
     }
     incr attempt
-    puts "eco: no access to $pin_name, wires of $destroyed destroyed, attempt $attempt"
+    puts "eco: no access to $pin_names; wires of [llength $destroyed] nets destroyed, attempt $attempt"
   }
 }
