@@ -209,7 +209,21 @@ if {$congested > $eco_congestion_limit} {
 }
 report_stage_time eco_global_route $start
 
-# Route the changed nets
+# Route the whole block again on the new guides
+# Routed incrementally, the changed nets took as long as a full route (8,496 and
+# 8,672 markers after the first iteration in top-eco-3 and top-eco-4, about 20
+# minutes an iteration on 12 threads), and a later iteration that ripped up a
+# net the ECO had not touched stopped on its pin without access point
+# (DRT-1231) in three attempts out of three, each after about 40 minutes. With
+# every signal wire destroyed, the router computes access for every pin first,
+# as in the route stage (top-route-24: clean in 7 iterations, 75 minutes).
+set rerouted 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
+  odb::dbWire_destroy [$net getWire]
+  incr rerouted
+}
+puts "eco: wires of all $rerouted routed signal nets destroyed, the block is routed again on its guides"
 set iterations $::env(TOP_ECO_ITERATIONS)
 eco_route $report_dir $iterations
 report_stage_time eco_detailed_route $start
@@ -221,7 +235,8 @@ if {$antenna_nets > 0} {
 }
 set markers [detailed_route_num_drvs]
 set channel [open $report_dir/eco_route.rpt w]
-puts $channel "nets_routed [dict size $nets]"
+puts $channel "nets_changed [dict size $nets]"
+puts $channel "nets_routed_again $rerouted"
 puts $channel "congested_gcells $congested"
 puts $channel "iterations $iterations"
 puts $channel "markers $markers"
