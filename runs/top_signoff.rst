@@ -371,3 +371,22 @@ buffer that ``buffer_ports`` put at the port. The tile's view gives that driver 
 just outside its tile's pin (``flow/top/eco.tcl``); on the placement estimate of this build's hold database the eight
 ``core*_req_ready`` outputs gained about 28 ps each (-50.5 to -22.0 ps at the worst). Tried on top-route-24 up to the
 restore of the wires: eight buffers moved and legalized, 16 nets to route again.
+
+Third build, route and ECO
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* Detailed route (top-route-25, 12 threads): 17,331 markers after the first iteration, 2,131, 1,157, 24, 4, 4, then one
+  marker for 18 iterations, and 0 after the 25th; detailed route 3,523 s, router peak 30.2 GB (``route.log``).
+* Post-route ECO, first attempt (top-eco-4, flow ``57e3dad``): before repair setup -35.1 ps at SS on 44 endpoints and
+  hold -20.3 ps at SS and -23.2 ps at FF on 8 (``eco_before.rpt``); the eight ``core*_req_ready`` buffers moved to their
+  tiles' pins (``eco_moves.rpt``, slacks of -11.6 to +29.1 ps on the extraction before the move); repair added 547
+  cells (327 HB4 delay cells, against 731 in top-eco-3), resized 165 and removed 8, and its estimate came to setup
+  -11.6 ps at SS on 3 endpoints, with the moved buffers' nets still on their old parasitics, and hold +13.2 ps at SS
+  and +3.6 ps at FF (``eco_repaired.rpt``); 720 cells legalized with a site either side, 1,483 nets to route, one
+  congested gcell let through. Its incremental detailed route left 8,672 markers after the first iteration and stopped
+  in the third on DRT-1231 at two SI pins of crossbar FIFO flops (``u_xbar.gen_master[1].u_fifo.gen_entry[5].data_q[36]``
+  and ``u_xbar.gen_master[2].u_fifo.gen_entry[1].data_q[11]``), printed by two threads, nets that the ECO had not
+  changed. The handler took the first pin, destroyed the wires of its cell's five nets and routed again (9,586
+  markers after the first iteration); that attempt was stopped in its second iteration, since the other pin's nets
+  still had their wires. The ECO now routes the whole block again on its new guides (``flow/top/eco.tcl``), and the
+  handler reads every DRT-1231 pin of an attempt.
