@@ -291,8 +291,10 @@ alone (rows 37 to 46).
    * - 35
      - The top has no stage that mends the last misses on the routed database, and the tile's ECO rerouted the whole tile.
      - medium
-     - A post-route ECO stage that reroutes only the nets that its repairs change.
-     - ``runs/top_eco.rst``
+     - A post-route ECO stage on the routed database. It first rerouted only the nets that its repairs changed; since
+       top-eco-4, whose incremental route stopped on DRT-1231 at a net it had not changed, it routes the whole block
+       again on its new guides.
+     - ``runs/top_eco.rst``, ``runs/top_signoff.rst``
    * - 36
      - IR per placement reads the drop at the tile's supply-pin node, not the worst over its footprint.
      - medium

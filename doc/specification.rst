@@ -109,12 +109,14 @@ Clock gates are ``ICGx2_ASAP7_75t_R`` cells behind the wrapper ``cms_clock_gate`
 
 The top's ``clk`` distribution is built in three parts. The clock port sits on the south edge under the middle of the
 spine. A trunk of BUFx12 repeaters, one every 60 um, runs from the port up the middle of the spine to the height of the
-last row of tiles. Each tile's clock pin branches off the trunk node that suits it best, through a chain of BUFx12 with a
+last row of tiles. Each tile's clock pin branches off the trunk node that suits it best, through a chain of BUFx6f with a
 repeater at least every 50 um, so that the tile's registers (its pin plus the tile's own latency, about 279 ps at SS and
 152 ps at FF) meet the top's registers. The top's registers and clock gates hang on a tree from the stock tree builder,
 rooted at the port, behind delay buffers that hold it back until the farthest tile, which the trunk reaches last, is on
-time. Trunk stages are kept short, so that their delay is mostly the repeaters' own, as in the tree: long stages of wire
-lose less delay at FF than the tree does, and a tile fitted at SS then arrives late at FF. Each SRAM clock pin hangs on a
+time. A leaf net of that tree whose pins span more than 40 um has its driver moved to its flops, and copied for each
+further group of them within 40 um, so that no clock pin sees a long leaf wire and no leaf gets a stage more than the
+others. Trunk and chain stages are kept short and their buffers modest, so that their delay is mostly the repeaters' own, as in
+the tree: long stages of wire lose less delay at FF than the tree does, and a tile fitted at SS then arrives late at FF. Each SRAM clock pin hangs on a
 chain from a nearby tree net (an L1 macro from its tile's clock net), about 50 ps before the registers that launch its
 inputs.
 
