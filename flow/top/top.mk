@@ -72,7 +72,9 @@ $(TOP_BUILD)/stamps/eco: flow/top/eco.tcl flow/top/hold_recover.tcl flow/common/
 	@mkdir -p $(dir $@)
 	@{ sha256sum $(filter-out FORCE,$^); echo "iterations $(TOP_ECO_ITERATIONS) keep_markers $(TOP_ECO_KEEP_MARKERS)"; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
-$(TOP_BUILD)/stamps/final: flow/top/final.tcl $(TOP_BACKEND) $(TOP_BUILD)/7_1_eco.odb FORCE
+$(TOP_BUILD)/stamps/vt: flow/top/vt_swap.tcl $(TOP_BACKEND) $(TOP_BUILD)/7_1_eco.odb FORCE
+	$(top_stamp)
+$(TOP_BUILD)/stamps/final: flow/top/final.tcl $(TOP_BACKEND) $(TOP_BUILD)/7_2_vt.odb FORCE
 	$(top_stamp)
 $(TOP_BUILD)/stamps/gds: flow/top/top.mk $(TOP_BUILD)/final.def FORCE
 	$(call top_stamp,,build/cms_tile/final.gds $(TOP_TILE_DIR)/cms_tile.lef)
@@ -171,6 +173,12 @@ TOP_ECO_ENV = TOP_BUILD=$(TOP_BUILD) TOP_TILE_DIR=$(TOP_TILE_DIR) FLOW_THREADS=$
 $(TOP_BUILD)/7_1_eco.odb: $(TOP_BUILD)/stamps/eco
 	ECO_STEP=extract $(TOP_ECO_ENV) openroad -no_init -no_splash -exit -log $(TOP_BUILD)/reports/eco_extract.log flow/top/eco.tcl
 	$(TOP_ECO_ENV) openroad -no_init -no_splash -exit -log $(TOP_BUILD)/reports/eco.log flow/top/eco.tcl
+
+# Flavour swap of the RVT cells on the last setup misses, on extracted parasitics;
+# extraction runs in a session of its own
+$(TOP_BUILD)/7_2_vt.odb: $(TOP_BUILD)/stamps/vt
+	VT_STEP=extract $(TOP_BACKEND_OPENROAD) -log $(TOP_BUILD)/reports/vt_extract.log flow/top/vt_swap.tcl
+	$(TOP_BACKEND_OPENROAD) -log $(TOP_BUILD)/reports/vt_swap.log flow/top/vt_swap.tcl
 
 # Fill, final database, netlists and SPEF per corner
 # Sign-off reads the synthesized netlist as synth.v.
