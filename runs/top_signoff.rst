@@ -390,3 +390,22 @@ Third build, route and ECO
   markers after the first iteration); that attempt was stopped in its second iteration, since the other pin's nets
   still had their wires. The ECO now routes the whole block again on its new guides (``flow/top/eco.tcl``), and the
   handler reads every DRT-1231 pin of an attempt.
+* Post-route ECO, second attempt (top-eco-5, flow ``e51a0fc``): the same repair (547 cells added, 165 resized, 8
+  removed, estimate setup -11.6 ps at SS and hold +3.6 ps at FF), then the wires of all 67,395 routed signal nets
+  destroyed and the block routed again on the ECO's guides: 17,823 markers after the first iteration, 2,074, 1,104,
+  24, 8, 2, 2 and 0 after the eighth; detailed route 4,624 s on 12 threads, peak 33.7 GB, the whole stage 5,131 s
+  (``eco.log``, ``eco_route.rpt``).
+* Final (``final_summary.rpt``, extracted, the flow's own timing): setup -5.9 ps at SS on 3 endpoints, all from
+  ``u_xbar.gen_master[4].u_fifo.head_tag_q[2]`` across the crossbar to ``u_xbar.gen_bank[7]`` through four BUFx6f
+  wire repeaters; hold +15.6 ps at SS and +0.4 ps at FF. 61,315 top cells besides 17,027 taps (17,922 buffers,
+  11,883 flops), 1.1% LVT, no SLVT.
+
+Flavour swap of the last misses
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``flow/top/vt_swap.tcl`` (new stage between the ECO and ``final``) times the routed top on its own extraction and
+swaps the RVT data cells of each path under 5 ps of setup at SS for their LVT twins, which share footprint and pins, so
+no wire changes. A first version took the clock tree's cells on those paths too and would have moved hold to -74.3 ps;
+the pass was taken back by the stage's hold guard, and clock cells are now left alone. Run on top-eco-5 in a scratch
+folder: 73 cells swapped in one pass, setup at SS from -5.9 to +3.7 ps, hold unchanged at +15.6 ps at SS and +0.4 ps
+at FF (``vt_swaps.rpt``).
