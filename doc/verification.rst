@@ -399,7 +399,9 @@ second macro of bank 6, each of which ``BIST_FAIL`` must report as exactly its m
 minutes, beyond the script's 120 s default, which it reports as ``broken``; the target allows 20 minutes a run. On the
 netlists of top-eco-2 and tile-route-4 the seven runs passed (clean ``BIST_FAIL`` 00000000, the L1 faults 00000020,
 the bank faults 00200000) in 25 minutes on two jobs, 879 s of it the Verilator build, 6.7 GB resident
-(``runs/top_signoff.rst``).
+(``runs/top_signoff.rst``). On the netlists of top-eco-5 (the third build, before its flavour swap, which changes no
+function) and tile-route-4 they passed again with the same words, in 1,734 s beside the top's sign-off, 1,064 s of it
+the build, each run 147 to 184 s.
 
 Running the bench
 -----------------
