@@ -409,3 +409,36 @@ no wire changes. A first version took the clock tree's cells on those paths too 
 the pass was taken back by the stage's hold guard, and clock cells are now left alone. Run on top-eco-5 in a scratch
 folder: 73 cells swapped in one pass, setup at SS from -5.9 to +3.7 ps, hold unchanged at +15.6 ps at SS and +0.4 ps
 at FF (``vt_swaps.rpt``).
+
+Second full sign-off of the top (top-signoff-2)
+-----------------------------------------------
+
+``signoff run signoff/cobar_cms.toml -j 12 --record`` on top-eco-5 (the third build, flow ``e51a0fc``, before the
+flavour swap), from 12:05 to 13:04 UTC, 3,573 s; ``make bist-faults-netlist`` ran beside it. Its verdict and the lines
+of each check that did not pass:
+
+.. code-block:: text
+
+   SIGNOFF FAIL cobar_cms (not signed off): 24 passed; failed: routing, lvs, clocks; open: drc, slack;
+     not applicable: frozen, antenna, rebuilt, faults, record
+   FAIL  routing      fail pending/*: nothing fails under the pending row cobar_cms:routing: remove the row
+   FAIL  lvs          fail pending/*: nothing fails under the pending row cobar_cms:lvs: remove the row
+   FAIL  clocks       fail pending/*: nothing fails under the pending row cobar_cms:clocks: remove the row
+   OPEN  slack        fail setup/func/SS: -0.005911 ns (at least 0), u_xbar.gen_master[4].u_fifo.head_tag_q[2]$_SDFF_PN0_/QN
+                        to u_xbar.gen_bank[7].be_q[0]$_SDFF_PN0_/D; 3 of 31202 endpoints miss, by 0.009821 ns in all
+   OPEN  drc          fail rule/M4.S.2: 2 of 'Min. horizontal spacing between M4 : 40nm' at (45.24, 404.89) in cobar_cms,
+                        (45.27, 404.89) in cobar_cms; stock blocks have none
+                      note: the deck ran on 288 of the die's 1440 windows; --seed draws others
+                      note: 281063 markers lie in 16 rules that stock blocks break too, and are not judged
+
+Passed: lock, size, structure, placement, design, crossings (9), grid, parasitics, electrical (13), corners, equiv,
+bench (14 tests), coverage, rtl, power, gatesim (20, with the BIST run), macros, ir, exceptions, constrained, sdc,
+mutants, levels and goals. Routing, LVS and clocks failed only on their pending rows, which had nothing left to fail:
+the short of VDD to VSS is gone, and every clock pin is within the slew limit at TT. The recorded figures
+(``runs/signoff.csv``): setup -5.911 ps, hold +0.762 ps, 227.174 mW at TT over the virus window, 63,782 timed
+endpoints, 977,342 um of wire. Hold passes at every corner with nothing to spare at FF, and no tile input misses.
+
+So the third build leaves two misses: setup -5.9 ps at SS on three endpoints, which the flow's own final timing gave
+to the tenth of a ps (the flavour swap above takes it to +3.7 ps), and two M4 spacing markers at ``u_tile3``'s west
+edge. The pending rows of routing, LVS and clocks went; slack's went too, ahead of the sign-off of the swapped
+database.
