@@ -833,6 +833,74 @@ One row for each run of the flow that decided something, failed ones included. S
      - (none)
      - (not read)
      - :doc:`top_signoff`
+   * - top-hold-17
+     - cobar_cms
+     - third build from top-place-18: long leaf nets get copies of their driver (top-cts-23: 154 copies, worst clock
+       pin 48.3 ps at SS on the estimate), tiles on BUFx6f chains (0.8 ps late to 9.6 ps early at FF), repair, global
+       route (top-grt-18) and hold ECO sized by load (1,619 delay cells)
+     - -28.9
+     - -103
+     - -9.4 (FF)
+     - 0
+     - (none)
+     - (not read)
+     - :doc:`top_signoff`
+   * - top-route-25
+     - cobar_cms
+     - detailed route of top-hold-17 through make, 12 threads: clean after 25 iterations, 3,523 s, router peak 30.2 GB;
+       extracted before the ECO
+     - -35.1
+     - -407
+     - -23.2 (FF)
+     - 0
+     - 0
+     - (not read)
+     - :doc:`top_signoff`
+   * - top-eco-4
+     - cobar_cms
+     - post-route ECO on top-route-25 routing the changed nets: eight output buffers moved to the tiles' pins, 547
+       cells added; stopped on DRT-1231 at two untouched SI pins in the third iteration, the second attempt stopped by
+       hand; figures of its repair estimate
+     - -11.6
+     - -16
+     - +3.6 (FF)
+     - 1 gcell
+     - 8,672 after the first iteration
+     - (not read)
+     - :doc:`top_signoff`
+   * - top-eco-5
+     - cobar_cms
+     - the same repair, then the whole block routed again on the ECO's guides: clean after 8 iterations, 4,624 s,
+       peak 33.7 GB; the flow's final timing
+     - -5.9
+     - -10
+     - +0.4 (FF)
+     - 1 gcell
+     - 0
+     - (not read)
+     - :doc:`top_signoff`
+   * - top-signoff-2
+     - cobar_cms
+     - full sign-off of top-eco-5 (``signoff run -j 12 --record``, 60 min): 24 checks pass, routing, LVS, clocks and
+       hold among them; open slack (3 endpoints) and DRC (2 M4 markers at ``u_tile3``'s west edge)
+     - -5.9
+     - -10
+     - +0.8 (FF)
+     - 0
+     - 2
+     - 10,110 (sign-off)
+     - :doc:`top_signoff`
+   * - top-vt-1
+     - cobar_cms
+     - flavour swap on top-eco-5 (``flow/top/vt_swap.tcl``): 73 RVT data cells on the paths under 5 ps swapped for LVT,
+       no wire changed; the flow's final timing
+     - +3.7
+     - 0
+     - +0.4 (FF)
+     - 0
+     - 0
+     - (not read)
+     - :doc:`top_signoff`
 
 RTL freeze
 ----------
