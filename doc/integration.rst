@@ -156,10 +156,10 @@ moment. Drive the cluster's ``clk`` pin early by the cluster's insertion delay, 
      - ``build/cms_tile/reports/views_latency_*.rpt``, tile build of 18 entries (database sha256 ``6f76b26d``)
    * - ``cobar_cms``
      - ``clk``
-     - 742.4
-     - 534.5
-     - 413.5
-     - ``build/cobar_cms/reports/views_latency_*.rpt``, run top-route-19 (one route iteration, extracted)
+     - 721.5
+     - 521.4
+     - 404.9
+     - ``build/cobar_cms/reports/views_latency_*.rpt``, the third build after its flavour swap (top-vt-1, extracted)
    * - ``cobar_cms``
      - ``pclk``
      - not measured
