@@ -901,6 +901,17 @@ One row for each run of the flow that decided something, failed ones included. S
      - 0
      - (not read)
      - :doc:`top_signoff`
+   * - top-signoff-3
+     - cobar_cms
+     - full sign-off of top-vt-1 (``signoff run -j 12 --record``, 60 min): SIGNOFF OPEN, 28 checks pass; open DRC (the
+       same 2 M4 markers at ``u_tile3``'s west edge)
+     - +3.7
+     - 0
+     - +0.8 (FF)
+     - 0
+     - 2
+     - 10,110 (sign-off)
+     - :doc:`top_signoff`
 
 RTL freeze
 ----------

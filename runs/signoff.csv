@@ -37,8 +37,8 @@ cobar_cms,exceptions,22
 cobar_cms,hold_slack_ns,0.000762
 cobar_cms,max_delays_ns,11.111
 cobar_cms,period_ns,1.111
-cobar_cms,power_mw,227.174
-cobar_cms,setup_slack_ns,-0.005911
+cobar_cms,power_mw,227.176
+cobar_cms,setup_slack_ns,0.00371
 cobar_cms,synth_cells,43373
 cobar_cms,timed_endpoints,63782
 cobar_cms,wire_length_um,977342

@@ -442,3 +442,24 @@ So the third build leaves two misses: setup -5.9 ps at SS on three endpoints, wh
 to the tenth of a ps (the flavour swap above takes it to +3.7 ps), and two M4 spacing markers at ``u_tile3``'s west
 edge. The pending rows of routing, LVS and clocks went; slack's went too, ahead of the sign-off of the swapped
 database.
+
+Third full sign-off of the top (top-signoff-3)
+----------------------------------------------
+
+``signoff run signoff/cobar_cms.toml -j 12 --record`` on the third build after its flavour swap (top-vt-1, flow
+``ba1cf78`` for the swap stage, final database written at 13:10 UTC), from 13:13 to 14:13 UTC:
+
+.. code-block:: text
+
+   SIGNOFF OPEN cobar_cms (not signed off): 28 passed; open: drc; not applicable: frozen, antenna, rebuilt, faults, record
+   OPEN  drc          fail rule/M4.S.2: 2 of 'Min. horizontal spacing between M4 : 40nm' at (45.24, 404.89) in cobar_cms,
+                        (45.27, 404.89) in cobar_cms; stock blocks have none
+                      note: the deck ran on 288 of the die's 1440 windows; --seed draws others
+                      note: 281063 markers lie in 16 rules that stock blocks break too, and are not judged
+
+Every other check passed: lock, size, structure, design, crossings, equiv, placement, grid, LVS, parasitics,
+electrical, slack (36 of 36 items: setup +3.71 ps at SS, the flow's own timing had +3.7), corners, bench (14 tests),
+macros, power (227.176 mW at TT), rtl, coverage, gatesim (20, with the BIST run), ir, clocks, exceptions, constrained,
+sdc, routing, mutants, levels and goals; the figures are recorded in ``runs/signoff.csv``. The only miss is the pair of
+M4 spacing markers at ``u_tile3``'s west edge that top-signoff-2 found; the flavour swap changed no wire, and the deck
+drew the same windows.
