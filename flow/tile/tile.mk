@@ -54,7 +54,7 @@ $(TILE_BUILD)/stamps/final: flow/tile/final.tcl $(TILE_BACKEND) $(TILE_BUILD)/ro
 	$(tile_stamp)
 $(TILE_BUILD)/stamps/gds: flow/tile/tile.mk $(TILE_BUILD)/final.def FORCE
 	$(tile_stamp)
-$(TILE_BUILD)/stamps/views: flow/tile/views.tcl flow/tile/abstract_strips.py flow/common/corners.tcl flow/tile/backend.tcl $(TILE_COMMON) $(TILE_SDC) $(TILE_BUILD)/final.odb FORCE
+$(TILE_BUILD)/stamps/views: flow/tile/views.tcl flow/tile/abstract_strips.py flow/common/corners.tcl flow/tile/backend.tcl $(TILE_COMMON) $(TILE_SDC) $(TILE_BUILD)/final.odb $(TILE_BUILD)/final.def FORCE
 	$(tile_stamp)
 $(TILE_BUILD)/stamps/final_picture: flow/tile/route_picture.py $(TILE_BUILD)/final.gds FORCE
 	$(tile_stamp)

@@ -184,6 +184,7 @@ if {$corner eq "SS"} {
   # between them at each east tile (run top-route-22).
   set strip_file $view_dir/cms_tile_strips.txt
   exec openroad -python -no_splash -exit flow/tile/abstract_strips.py $build_dir/final.odb $edge_clearance $strip_file \
+    $build_dir/final.def \
     >@ stdout 2>@ stderr
   set pin_shapes {}
   set source [open $strip_file]
