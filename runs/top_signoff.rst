@@ -463,3 +463,16 @@ macros, power (227.176 mW at TT), rtl, coverage, gatesim (20, with the BIST run)
 sdc, routing, mutants, levels and goals; the figures are recorded in ``runs/signoff.csv``. The only miss is the pair of
 M4 spacing markers at ``u_tile3``'s west edge that top-signoff-2 found; the flavour swap changed no wire, and the deck
 drew the same windows.
+
+Cause of the two M4 markers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The markers lie at the end of the top's net ``u_l1_ram3.wdata[119]``, where it lands on ``u_tile3``'s pin
+``l1_wdata[119]`` at the tile's west edge: the top's router put an M4 patch there from 45.209 to 45.242 um
+(``final.def``, ``RECT ( 20 -12 53 12 )`` at 45.189, 404.892 um). The tile's GDS (read with KLayout's Python module)
+holds on the same track an M4 patch of the tile's own router at local 0.341 to 0.396 um, 45.269 um at the top, which
+leaves 27 nm against the deck's 40 nm end to end. The tile's abstract had no such shape: ``flow/tile/abstract_strips.py``
+read each wire by its paths (``dbWirePathItr``), which leave out the router's ``RECT`` patches, so the top's router did
+not see it. The script now reads the patches from the tile's DEF (35,451 of them; 90 more shapes in the strips on
+tile-route-4, among them this one as part of ``l1_wdata[104]``'s wiring). The tile's views were written again with it;
+the top has to be placed and routed again on the new abstract before sign-off can judge the fix.
