@@ -211,3 +211,43 @@ What the figure leaves out
   would read less drop.
 * The top's sign-off of top-route-19 is partial, and the check ran on its power and IR results only. CI runs the bad
   cases, not the analysis.
+
+Run on top-signoff-3
+--------------------
+
+``make check-ir-placements`` and ``make ir-placements-map`` at commit ``d9b2fd3`` and after, on top-signoff-3's outputs
+(the third build after its flavour swap, 227.18 mW at TT over the virus window) and the tile's sign-off of
+tile-route-4, 3 threads, 281 s. Each rail is fed over its 48 bump pin shapes on M9 (``ir`` check's note). Drop at 1.25
+times virus power against 3%:
+
+.. code-block:: text
+
+   rail  placement    top %  inner %   pin %  tile %   sum %  x1.25 %  limit  result
+   VDD   u_tile0      0.364    0.364   0.284   0.313   0.677    0.846     3%  ok
+   VDD   u_tile1      0.433    0.433   0.307   0.313   0.746    0.932     3%  ok
+   VDD   u_tile2      0.437    0.437   0.312   0.313   0.749    0.937     3%  ok
+   VDD   u_tile3      0.727    0.727   0.470   0.313   1.040    1.299     3%  ok
+   VDD   u_tile4      0.416    0.416   0.344   0.313   0.728    0.910     3%  ok
+   VDD   u_tile5      0.346    0.346   0.314   0.313   0.659    0.824     3%  ok
+   VDD   u_tile6      0.339    0.339   0.317   0.313   0.652    0.815     3%  ok
+   VDD   u_tile7      0.605    0.605   0.427   0.313   0.918    1.147     3%  ok
+   VDD   top cells        -        -   1.457       -   1.457    1.822     3%  ok
+   VSS   u_tile0      0.374    0.374   0.295   0.323   0.697    0.871     3%  ok
+   VSS   u_tile1      0.316    0.316   0.252   0.323   0.638    0.798     3%  ok
+   VSS   u_tile2      0.336    0.336   0.258   0.323   0.658    0.823     3%  ok
+   VSS   u_tile3      0.512    0.512   0.317   0.323   0.835    1.043     3%  ok
+   VSS   u_tile4      0.404    0.404   0.354   0.323   0.726    0.908     3%  ok
+   VSS   u_tile5      0.471    0.471   0.375   0.323   0.794    0.992     3%  ok
+   VSS   u_tile6      0.478    0.478   0.388   0.323   0.801    1.001     3%  ok
+   VSS   u_tile7      0.769    0.769   0.551   0.323   1.092    1.365     3%  ok
+   VSS   top cells        -        -   1.542       -   1.542    1.927     3%  ok
+
+   ir_placements: PASS, every placement within 3% at 1.25 times virus power
+
+The worst placement is ``u_tile7`` on VSS, 1.365% at 1.25 times virus power. The map (2 um cells, worst 10.78 mV)
+shows the top's drop on each rail with each tile's outline, its worst node marked and its figure:
+
+.. image:: ir_placements_signoff3.png
+   :width: 600
+
+The top is not signed off (top-signoff-3 left two DRC markers open), so this is the table of the best routed top.
