@@ -215,7 +215,7 @@ What the figure leaves out
 Run on top-signoff-3
 --------------------
 
-``make check-ir-placements`` and ``make ir-placements-map`` at commit ``d9b2fd3`` and after, on top-signoff-3's outputs
+``make check-ir-placements`` at commit ``67ad5cd`` and ``make ir-placements-map`` at ``f977ee0``, on top-signoff-3's outputs
 (the third build after its flavour swap, 227.18 mW at TT over the virus window) and the tile's sign-off of
 tile-route-4, 3 threads, 281 s. Each rail is fed over its 48 bump pin shapes on M9 (``ir`` check's note). Drop at 1.25
 times virus power against 3%:
