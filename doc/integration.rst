@@ -428,27 +428,21 @@ The file itself is the authority, and a row leaves it when its check passes.
 
    * - key
      - figure
-   * - ``cobar_cms:slack``
-     - one route iteration (run top-route-19): setup -52.3 ps at SS on 73 endpoints, from ``scan_in[28]`` into
-       ``u_tile7`` the worst, and the AXI inputs; output setup -1.4 ps on two AXI read-data outputs; hold -12.6 ps at
-       FF on 85 endpoints
-   * - ``cobar_cms:electrical``
-     - slew over 320 ps on 29 pins at SS, worst 365.6 ps (run top-route-19)
-   * - ``cobar_cms:clocks``
-     - port skew at SS 85.9 ps against 55.6 ps on 2 of 1,028 port registers, and clock slew at TT up to 120 ps against
-       60 ps on 4 register clock pins, all BIST collar registers of the L1 wrappers (run top-route-19)
-   * - ``cobar_cms:gatesim``
-     - the flat cluster's bench in gate simulation has not run on the top's final netlist (run top-route-19)
-   * - ``cobar_cms:routing``
-     - 19,387 markers after one route iteration, 13,724 in the logic column around the crossbar (run top-route-19)
-   * - ``cobar_cms:drc``, ``:lvs``
-     - not run, because the route is not clean (run top-route-19)
+   * - ``cobar_cms:drc``
+     - two M4 end-to-end spacing markers (M4.S.2, 40 nm) at (45.24, 404.89) and (45.27, 404.89) um, where the top's
+       net ``u_l1_ram3.wdata[119]`` meets ``u_tile3``'s pin ``l1_wdata[119]``: an M4 patch of the tile's own router that
+       the abstract left out stands 27 nm from the top's patch (top-signoff-3); the abstract now carries such patches,
+       and the top has not been routed on it. Every other check of the top passes in that run, setup +3.7 ps at SS and
+       hold +0.8 ps at FF among them
    * - ``flat_timing``
-     - setup -211.8 ps at SS on a scan input into ``u_tile7``, whose pin sees a 1,008 ps edge, and hold -28.0 ps at FF
-       from ``core3_req_wdata[11]`` into ``u_tile3``, -35.2 ps with the new tile views (run top-route-19)
+     - setup -129.2 ps at SS from ``u_barrier.inv_base_q[19]`` into ``u_tile7``, which the top timed with the tile's
+       views passes, and hold -7.1 ps at FF out of ``u_tile4`` into the crossbar (top-signoff-3's database)
    * - ``tile_routing``
-     - 3,876 signal shapes of the top below M6 over the tiles, routed against the old tile abstract (run top-route-19)
+     - 6,852 signal shapes of the top below M6 over the tiles, 671 to 987 a tile (top-signoff-3's database); in
+       top-route-23 every one lay in the abstract's 0.5 um edge strips, where the top reaches the pins
+   * - ``clock_targets``
+     - the tiles' registers up to 11.4 ps late at SS against 10 ps; top registers spread 170.2 ps and bank macros
+       99.5 ps at SS; bank macros not tapped 50 ps ahead of their controllers' registers (top-cts-23)
 
-The register stage at the AXI port is in the RTL from commit ``6ac10e0`` but in no layout yet, so the figures above are of
-the port without it. The per-placement IR figures take the worst node under each tile's outline from the flow's own
+The per-placement IR figures take the worst node under each tile's outline from the flow's own
 analysis of the top's grid, since sign-off's voltage file gives only the tile's supply-pin node.
