@@ -413,8 +413,9 @@ view's file, sha256 and source, and ``pin_map.txt``.
      - a stand-alone budget reference: they source the sign-off procedure file (see `Port budgets`_)
 
 The tile's hand-off was collected from a copy of the tile build of 18 entries, with all eleven views, the manifest and
-the pin map written and no stage run again. The top's collection has run only on the first-pass build, which it refuses, because that
-GDS holds the tile of 22 entries and the top's makefile has changed since it was streamed.
+the pin map written and no stage run again. On the third build of the top (top-vt-1), ``make handoff`` collected the top's 11 views with
+their manifest, and refused the tile's GDS, whose stamp hashes all of ``flow/tile/tile.mk``, which changed after the GDS
+was streamed (only the views' rule).
 
 Open items
 ----------
