@@ -48,6 +48,15 @@ set_load 4 $apb_outputs
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [get_ports {scan_in[*] scan_en scan_mode}]
 set_load 4 [get_ports {scan_out[*]}]
 
+# Data slew limit
+# The tile's timing view carries no transition limit on its pins, so nothing
+# bounded the slew of the top's nets into the tiles: in flat timing of the third
+# build the barrier's broadcast of bar_inv_base[19] reached u_tile7 with 1,479 ps
+# of slew at SS (one INVx11 driving eight tiles, 153 fF), where the tile's input
+# buffer allows 320 ps. The kit's own limit, 320 ps, holds at every pin here,
+# the tiles' and the SRAMs' pins included.
+set_max_transition 320 [current_design]
+
 # Budgets count from the mean clock arrival at the registers
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
