@@ -52,9 +52,9 @@ $(TILE_BUILD)/stamps/route: flow/tile/route.tcl $(TILE_BACKEND) $(TILE_BUILD)/gr
 	$(tile_stamp)
 $(TILE_BUILD)/stamps/final: flow/tile/final.tcl $(TILE_BACKEND) $(TILE_BUILD)/route.odb FORCE
 	$(tile_stamp)
-$(TILE_BUILD)/stamps/gds: flow/tile/tile.mk $(TILE_BUILD)/final.def FORCE
+$(TILE_BUILD)/stamps/gds: flow/tile/stream.sh $(TILE_BUILD)/final.def FORCE
 	$(tile_stamp)
-$(TILE_BUILD)/stamps/views: flow/tile/views.tcl flow/tile/abstract_strips.py flow/common/corners.tcl flow/tile/backend.tcl $(TILE_COMMON) $(TILE_SDC) $(TILE_BUILD)/final.odb $(TILE_BUILD)/final.def FORCE
+$(TILE_BUILD)/stamps/views: flow/tile/views.tcl flow/tile/abstract_strips.py flow/tile/view_early_outputs.py flow/common/corners.tcl flow/tile/backend.tcl $(TILE_COMMON) $(TILE_SDC) $(TILE_BUILD)/final.odb $(TILE_BUILD)/final.def FORCE
 	$(tile_stamp)
 $(TILE_BUILD)/stamps/final_picture: flow/tile/route_picture.py $(TILE_BUILD)/final.gds FORCE
 	$(tile_stamp)
@@ -118,21 +118,9 @@ $(TILE_BUILD)/route.odb: $(TILE_BUILD)/stamps/route | $(TILE_BUILD)/reports/grt_
 $(TILE_BUILD)/final.odb $(TILE_BUILD)/final.def $(TILE_BUILD)/final.v &: $(TILE_BUILD)/stamps/final
 	$(TILE_BACKEND_OPENROAD) -log $(TILE_BUILD)/reports/final.log flow/tile/final.tcl
 
-# Stream out, merging the kit's cell layouts
-# The technology file names the LEFs relative to the DEF's folder, so it is
-# written for that folder, under the build.
+# Stream out, merging the kit's cell layouts (flow/tile/stream.sh)
 $(TILE_BUILD)/final.gds: $(TILE_BUILD)/stamps/gds
-	mkdir -p $(TILE_BUILD)/gds
-	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py \
-	  --template $(TILE_KIT)/KLayout/asap7.lyt --output $(TILE_BUILD)/gds/cms_tile.lyt \
-	  --lef-files $(TILE_KIT)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(TILE_KIT)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
-	  --reference-dir $(TILE_BUILD)
-	klayout -zz -rd design_name=cms_tile -rd in_def=$(TILE_BUILD)/final.def \
-	  -rd in_files="$(foreach vt,R L SL,$(TILE_KIT)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)" \
-	  -rd seal_file= -rd layer_map= -rd out_file=$(TILE_BUILD)/gds/cms_tile.gds -rd tech_file=$(TILE_BUILD)/gds/cms_tile.lyt \
-	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(TILE_BUILD)/reports/gds.log
-	@if grep -q "ERROR" $(TILE_BUILD)/reports/gds.log; then echo "tile-gds: stream-out reported errors"; exit 1; fi
-	mv $(TILE_BUILD)/gds/cms_tile.gds $@
+	sh flow/tile/stream.sh $(TILE_BUILD) $(TILE_KIT)
 
 # Post-route ECO on the routed tile, on its own parasitics
 # The signed-off tile needs none, so final reads route.odb and this stage runs

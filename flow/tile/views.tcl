@@ -56,11 +56,13 @@ foreach pin [all_registers -clock_pins] {
   set latest [expr {max($latest, [get_property $pin arrival_max_rise])}]
 }
 set variation [expr {0.05 * $latest / 1.05}]
+set early_edges {}
 foreach edge [get_timing_edges -from [get_ports clk]] {
   set to [get_property $edge to_pin]
   foreach transition {rise fall} {
     set late [expr {[get_property $edge delay_max_$transition] + $variation}]
     set early [expr {[get_property $edge delay_min_$transition] - $variation}]
+    lappend early_edges $to $transition [get_property $edge delay_min_$transition]
     sta::set_assigned_delay -net -$transition -max -from [get_ports clk] -to $to $late
     sta::set_assigned_delay -net -$transition -min -from [get_ports clk] -to $to $early
   }
@@ -82,6 +84,66 @@ puts -nonewline $channel $text
 close $channel
 file delete $lib_file.raw
 puts "Wrote $lib_file"
+
+# At the fast corner, clock-to-output arcs at the tile's early arrivals
+# A Liberty arc holds one delay, and write_timing_model writes the late one:
+# the late path through the tile's clock tree, the clock wire moved later and
+# the slowest clock edge. The fast view is where the top's hold binds, and there
+# its outputs came out 33 ps later than in flat timing (third build: u_tile4
+# xbar_req_wdata[40] into the crossbar, hold +26.3 ps at the top with the view
+# and -7.1 ps flat). So each output's early arrival is measured here, without
+# derates (the top applies its own to the arc, as to any cell's), with the clock
+# wire at its own early delay and a clock edge of 10 ps, faster than the 17 to
+# 30 ps that the top's tile clock chains deliver at FF, at the tables' first
+# load; flow/tile/view_early_outputs.py moves the output's tables down to it.
+# Input pins, whose setup and hold arcs take the late clock for hold and the
+# early one for setup, and the clock pin stay as written. Setup at the top from
+# a tile output at FF then reads up to about 40 ps early; the top had 313 ps to
+# spare there (top-signoff-3), and SS, where setup binds, keeps the late arcs.
+if {$corner eq "FF"} {
+  foreach {to transition early} $early_edges {
+    sta::set_assigned_delay -net -$transition -max -from [get_ports clk] -to $to $early
+    sta::set_assigned_delay -net -$transition -min -from [get_ports clk] -to $to $early
+  }
+  foreach side {-early -late} {
+    set_timing_derate $side -cell_delay 1.0
+    set_timing_derate $side -net_delay 1.0
+  }
+  set early_slew 10
+  set_input_transition $early_slew [get_ports clk]
+  if {![regexp {cell_rise\(\w+\)\s*\{\s*index_1\("\s*([0-9.]+)} $text -> first_load]} {
+    error "views: no output table in $lib_file"
+  }
+  set outputs [get_ports -filter "direction == output"]
+  set_load $first_load $outputs
+  set arrivals_file $view_dir/cms_tile_FF_early_arrivals.txt
+  set channel [open $arrivals_file w]
+  puts $channel "# Early arrival (ps) of each output at $first_load fF, from flow/tile/views.tcl: pin rise fall"
+  foreach port $outputs {
+    set name [get_full_name $port]
+    set values {}
+    foreach direction {rise fall} {
+      set path_end [lindex [find_timing_paths -path_delay min -${direction}_to $port -group_path_count 1] 0]
+      if {$path_end eq ""} { error "views: no early path to output $name ($direction)" }
+      set point [lindex [get_property $path_end points] end]
+      if {[get_full_name [get_property $point pin]] ne $name} { error "views: the early path does not end at $name" }
+      lappend values [format %.3f [get_property $point arrival]]
+    }
+    puts $channel "$name [join $values { }]"
+  }
+  close $channel
+  exec openroad -python -no_splash -exit flow/tile/view_early_outputs.py $lib_file $arrivals_file $lib_file.early \
+    >@ stdout 2>@ stderr
+  set source [open $lib_file.early]
+  set text [read $source]
+  close $source
+  set channel [open $lib_file w]
+  puts $channel [format "/* Output pins: clock-to-output tables moved down to the early arrivals without derates, the clock wire at its early delay and a %d ps clk edge, for hold at the top. */" $early_slew]
+  puts -nonewline $channel $text
+  close $channel
+  file delete $lib_file.early
+  puts "Wrote $lib_file with early clock-to-output arcs"
+}
 
 # Write the abstract once, at the slow corner
 if {$corner eq "SS"} {
