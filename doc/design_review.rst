@@ -374,3 +374,30 @@ alone (rows 37 to 46).
      - high
      - Strip shapes are kept whole.
      - top-route-22 (4 markers at ``l1_rdata[52]`` and ``l1_rdata[59]`` of each east tile); the route of ``87b4c6f``
+   * - 50
+     - The abstract's edge strips left out the tile router's own patches (RECT shapes in the DEF), since
+       ``abstract_strips.py`` read wire paths only, so a top M4 patch ended 27 nm from a tile patch at
+       ``u_tile3`` ``l1_wdata[119]``.
+     - high
+     - The strips take the patches from the tile's DEF as well (35,451 patches read, 90 more strip shapes).
+     - sign-off's DRC on the merged layout: 2 M4.S.2 markers in top-signoff-3, the fourth build's DRC
+   * - 51
+     - The tile's timing view has no transition limit on its pins, so nothing bounded the slew of the top's nets into
+       the tiles: the barrier's broadcast of ``bar_inv_base[19]`` (one INVx11, 153 fF across the die) reached
+       ``u_tile7`` with 1,479 ps of slew at SS, and 533 tile pins were over 320 ps on the third build's database.
+     - high
+     - The top's constraints set the kit's limit of 320 ps on every pin (``set_max_transition`` on the design), so
+       placement, repair and sign-off's slew check all see the tile pins.
+     - flat timing at SS (``make check-flat-timing``: -129.2 ps into ``u_tile7`` on top-signoff-3, which sign-off with
+       the view passed); sign-off's slew check on the fourth build
+   * - 52
+     - A Liberty arc holds one delay, and ``write_timing_model`` writes the late one, so the tile's FF view gave each
+       output the late clock-to-output (through the late clock tree, with the clock variation and a 65 ps clock edge)
+       and hid hold misses at the top: ``u_tile4`` ``xbar_req_wdata[40]`` into the crossbar read +26.3 ps at FF with the
+       view and -7.1 ps flat.
+     - high
+     - The FF view's output tables are moved down to the tile's early arrival of each output, measured without
+       derates, with the clock wire at its early delay and a 10 ps clock edge (``flow/tile/view_early_outputs.py``;
+       850 tables, by 29.0 to 240.5 ps). The same path then reads -3.7 ps with the view on the third build's database.
+       Setup from a tile output at FF reads early by as much; setup binds at SS, which keeps the late arcs.
+     - flat timing at FF on the fourth build; sign-off's hold at FF with the new view

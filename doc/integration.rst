@@ -396,8 +396,12 @@ view's file, sha256 and source, and ``pin_map.txt``.
      - power (no leakage or internal power, no supply pins); shift mode; the port drivers, because the views are written
        without ``set_driving_cell`` so that your drivers are not counted twice; SRAM timing at SS and FF, since the
        macros have a typical view only (derated by 10%), so every arc of the top through a macro is an estimate; the
-       5% derate of the tile's data paths and the slew at its data pins (the check arcs are scalars). The tile's clock
-       variation and the slowest clock edge it accepts are in its arcs (see `Clocks and insertion delay`_)
+       5% derate of the tile's data paths and the slew at its data pins (the check arcs are scalars); a transition
+       limit on any pin, so hold every pin of the tile to 320 ps, the kit's own limit, as the top's constraints do.
+       The tile's clock variation and the slowest clock edge it accepts are in its arcs (see `Clocks and insertion
+       delay`_). A Liberty arc holds one delay: the SS and TT views give each output the tile's late clock-to-output,
+       and the FF view gives it the early one (no derate, the clock wire at its early delay, a 10 ps clock edge),
+       since hold binds at FF; judge setup from a tile output on the SS view
    * - netlist
      - ``LEVEL.v``
      - ``write_verilog`` from the final database
