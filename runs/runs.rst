@@ -912,6 +912,43 @@ One row for each run of the flow that decided something, failed ones included. S
      - 2
      - 10,110 (sign-off)
      - :doc:`top_signoff`
+   * - tile-signoff-7
+     - cms_tile
+     - release sign-off of tile-route-4, its GDS streamed again by ``flow/tile/stream.sh`` (the same layout, new time
+       stamps), at commit ``bea37b0`` (``signoff run signoff/cms_tile.toml -j 3 --release``, 6,163 s beside the top's
+       flow): SIGNOFF PASS, 28 checks, figures as recorded
+     - +19.0
+     - 0
+     - +10.9 (FF)
+     - 0
+     - 0
+     - 3,152 (sign-off)
+     - :doc:`virus_power`
+   * - top-hold-18
+     - cobar_cms
+     - fourth build, from the floorplan, at commit ``955047f``: the tile abstract with its router's patches, a 320 ps
+       slew limit at every pin (placement repaired 1,740 nets), the tile's FF view with early clock-to-output arcs;
+       top-place-19 +10.1 ps in 1,066 s; top-cts-24 tiles' registers 11.2 ps late to 7.1 ps early at SS and 2.5 ps
+       late to 8.3 ps early at FF; top-grt-19 no overflow; hold ECO 1,719 delay cells. Setup misses are the
+       ``core*_req_addr[8]`` and ``[9]`` inputs into the tiles, hold one scan input
+     - -21.6
+     - -99
+     - -6.6 (FF)
+     - 0
+     - (none)
+     - (not read)
+     - :doc:`top_signoff`
+   * - top-route-26
+     - cobar_cms
+     - detailed route of top-hold-18 through make, 12 threads: clean after 7 iterations (18,068 markers after the
+       first), 4,169 s, router peak 30.4 GB; extracted before the ECO
+     - -69.2
+     - (not read)
+     - -31.9 (FF)
+     - 0
+     - 0
+     - (not read)
+     - :doc:`top_signoff`
 
 RTL freeze
 ----------
