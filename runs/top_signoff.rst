@@ -476,3 +476,59 @@ read each wire by its paths (``dbWirePathItr``), which leave out the router's ``
 not see it. The script now reads the patches from the tile's DEF (35,451 of them; 90 more shapes in the strips on
 tile-route-4, among them this one as part of ``l1_wdata[104]``'s wiring). The tile's views were written again with it;
 the top has to be placed and routed again on the new abstract before sign-off can judge the fix.
+
+Fourth build
+------------
+
+Three causes found on the third build went into this one:
+
+* The abstract's patches (design review row 50): the top was placed and routed on the tile abstract that carries the
+  tile router's ``RECT`` patches in its edge strips.
+* Slew at the tiles' pins (row 51): flat timing of top-signoff-3 (``make check-flat-timing``) failed setup by
+  129.2 ps at SS from ``u_barrier.inv_base_q[19]`` into ``u_tile7``, where sign-off with the tile's view passed. The
+  path's net, one INVx11 driving ``bar_inv_base[19]`` of all eight tiles (153 fF), reached ``u_tile7`` with 1,479 ps
+  of slew: the view has no transition limit on its pins, so neither repair nor sign-off's slew check looked at them.
+  Timed again with the view and the new constraint (``set_max_transition 320`` on the design, commit ``c532a0d``), the
+  third build's database had 533 tile pins over 320 ps; placement now repairs them (1,740 nets, 4,044 buffers in
+  ``repair_design`` at placement, no data-pin slew miss left after it).
+* The fast view's output arcs (row 52): flat timing's hold miss of -7.1 ps at FF from ``u_tile4``'s
+  ``xbar_req_wdata[40]`` into the crossbar read +26.3 ps with the view. A Liberty arc holds one delay and
+  ``write_timing_model`` writes the late one; measured in the tile alone at FF without derates and with a 10 ps clock
+  edge, that output arrives 196.8 ps after the clock pin on its early path and 206.5 ps on its late one, and the view
+  gave 231.6 ps. The FF view's output tables are now moved down to each output's early arrival
+  (``flow/tile/views.tcl``, ``flow/tile/view_early_outputs.py``, commit ``955047f``; 850 tables, by 29.0 to 240.5
+  ps, the most on ``l1_addr[5]``, ``l1_ce`` and ``core_req_ready``, whose early paths are much shorter than their
+  late ones). The same path then read -3.7 ps with the view on the third build's database. The SS and TT views and
+  the abstract were written again byte for byte as before.
+
+The build ran through make from the floorplan (the new constraint changes the floorplan's stamp):
+
+* Placement (top-place-19, 1,066 s): +10.1 ps at SS with ideal clocks.
+* Clock tree (top-cts-24): the tiles' registers 11.2 ps late to 7.1 ps early of the top's mean at SS, 2.5 ps late to
+  8.3 ps early at FF.
+* Global route (top-grt-19): no overflow. After the hold ECO (1,719 delay cells, top-hold-18): setup -21.6 ps at SS on
+  13 endpoints, all ``core*_req_addr[8]`` and ``[9]`` into the tiles, hold -6.6 ps at FF on one scan input.
+* Detailed route (top-route-26, 12 threads): 18,068 markers after the first iteration, 2,059, 915, 20, 4, 4 and 0
+  after the seventh; 4,169 s, peak 30.4 GB. Extracted: setup -69.2 ps at SS, hold -39.5 ps at SS and -31.9 ps at FF.
+* Post-route ECO (top-eco-6): eight ``core*_req_ready`` buffers moved to their tiles' pins, repair added 784 cells
+  and resized 81 (estimate: setup -3.9 ps at SS, hold +10.1 ps at SS and +2.0 ps at FF), 870 cells legalized with a
+  site either side, 1,817 nets changed; the whole block routed again on the ECO's guides: 18,195 markers after the
+  first iteration, 2,168, 1,042, 22, 1, 1 and 0 after the seventh; detailed route 3,749 s, peak 33.7 GB, the stage
+  3,756 s.
+* Flavour swap (top-vt-2, ``flow/top/vt_swap.tcl`` at commit ``e3c3ded``): the flow's timing after the ECO was setup
+  -2.3 ps at SS, from ``u_tile5``'s ``l1_addr[5]`` through one LVT AO21x2 into ``u_l1_ram5``, and hold -4.1 ps at FF
+  on ``core1_req_addr[8]`` (and -3.4, -2.2, -1.6 ps on cores 5, 2 and 3) and -1.7 ps at SS on a scan hop without
+  cells from ``u_xbar.gen_master[0].u_port.req_be[5]`` into ``u_l1_ram0``'s collar. The 19 RVT-to-LVT swaps of the
+  first pass left the setup miss, whose cells were LVT already; the stage now also takes the LVT cells of a path
+  that still misses to SLVT (1 cell, setup +5.0 ps). The ``req_addr[8]`` misses had 50 to 69 ps of setup at SS but
+  no cell to slow without a new wire: each path is one LVT input buffer (BUFx12f or BUFx6f) driving straight into the
+  tile. The stage's hold pass swaps such a buffer to RVT (+1.7 to +1.9 ps at FF), then the capturing block's own
+  clock chain one stage faster at a time (a BUFx6f stage, RVT to LVT, moves that tile's clock about 2 ps earlier at
+  FF), and keeps a swap only if the miss improves, setup at SS stays at or above its floor and no other endpoint
+  fails hold: 5 input buffers, 7 chain stages (tiles 1, 2, 3 and 5, and the last stage of ``u_l1_ram0``'s collar
+  chain), ``vt_swaps.rpt``. The flow's final timing: setup +5.0 ps at SS, hold +6.1 ps at SS and +1.0 ps at FF, no
+  miss. 59,867 top cells besides 17,027 taps (16,474 buffers, 11,883 flops, 1.2% LVT, one SLVT cell). The register
+  mean is 724.1 / 523.9 / 407.5 ps at SS / TT / FF (``views_latency_*.rpt``).
+
+.. image:: top_vt2.png
+   :width: 300
