@@ -949,6 +949,30 @@ One row for each run of the flow that decided something, failed ones included. S
      - 0
      - (not read)
      - :doc:`top_signoff`
+   * - top-eco-6
+     - cobar_cms
+     - post-route ECO on top-route-26: eight output buffers moved to the tiles' pins, 784 cells added, 81 resized,
+       the whole block routed again on the ECO's guides, clean after 7 iterations, 3,749 s, peak 33.7 GB; the flow's
+       timing after the stage
+     - -2.3
+     - -2
+     - -4.1 (FF)
+     - 0
+     - 0
+     - (not read)
+     - :doc:`top_signoff`
+   * - top-vt-2
+     - cobar_cms
+     - flavour swap on top-eco-6 (``flow/top/vt_swap.tcl``, commit ``e3c3ded``): 19 cells RVT to LVT, 1 LVT to SLVT,
+       5 input buffers LVT to RVT and 7 stages of tile and collar clock chains RVT to LVT for hold, no wire changed;
+       the flow's final timing, hold +6.1 ps at SS
+     - +5.0
+     - 0
+     - +1.0 (FF)
+     - 0
+     - 0
+     - (not read)
+     - :doc:`top_signoff`
 
 RTL freeze
 ----------
