@@ -269,8 +269,60 @@ dict for {name pin} $misses {
   }
   puts [format "vt: hold at %s from %.1f to %.1f ps" $name $start_hold $hold]
 }
-close $channel
 puts "vt: $hold_swaps swaps for hold"
+
+# Slew misses after the reroute
+# The ECO sizes on its estimate and then routes the whole block again, and a wire
+# that comes out longer can leave its driver over the kit's 320 ps (fourth build:
+# hold21446, an RVT HB4xp67 on a scan hop into u_l1_ram2's collar, 368.8 ps at
+# SS, with 89 ps of hold to spare at FF; LVT gives 298.9 ps). The driver of each
+# pin over its limit goes one flavour faster, kept only if the slew falls and no
+# hold slack drops below where it was or below the target.
+proc slew_misses {file} {
+  report_check_types -max_slew -violators -digits 1 > $file
+  set pins {}
+  set source [open $file]
+  while {[gets $source line] >= 0} {
+    if {[regexp {^(\S+)\s+([-0-9.]+)\s+([-0-9.]+)\s+[-0-9.]+\s+\(VIOLATED\)} $line -> name limit slew]} { lappend pins $name [list $limit $slew] }
+  }
+  close $source
+  return $pins
+}
+set slew_swaps 0
+set misses [slew_misses $report_dir/vt_slew_before.rpt]
+puts "vt: [expr {[llength $misses] / 2}] pins over their slew limit"
+foreach {name entry} $misses {
+  lassign $entry limit slew
+  set pin [get_pins -quiet $name]
+  if {$pin eq ""} continue
+  # A pin that an earlier swap brought within its limit stays as it is
+  set now [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+  if {$now <= $limit} continue
+  set slew $now
+  set driver [lindex [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] 0]
+  if {$driver eq ""} continue
+  set inst [sta::sta_to_db_inst [$driver instance]]
+  if {[on_clock_net $inst] || [cell_class [$inst getMaster]] in {macro fill tap tie clock_gate}} continue
+  set master [[$inst getMaster] getName]
+  set to [dict get {R L L SL SL ""} [regsub {^.*_ASAP7_75t_} $master ""]]
+  if {$to eq ""} continue
+  set twin [[ord::get_db] findMaster [regsub {_(R|L|SL)$} $master "_$to"]]
+  if {$twin eq "NULL"} continue
+  set hold_before [worst_hold]
+  $inst swapMaster $twin
+  set after [get_property $pin slew_max_rise]
+  set after [expr {max($after, [get_property $pin slew_max_fall])}]
+  if {$after < $slew && [worst_hold] >= min($hold_before, $hold_target)} {
+    puts $channel [format "%-4s %-60s %-28s %-28s" V [$inst getName] $master [$twin getName]]
+    puts [format "vt: slew at %s from %.1f to %.1f ps" $name $slew $after]
+    incr slew_swaps
+  } else {
+    $inst swapMaster [[ord::get_db] findMaster $master]
+  }
+}
+set left [slew_misses $report_dir/vt_slew_after.rpt]
+puts "vt: $slew_swaps swaps for slew, [expr {[llength $left] / 2}] pins over their slew limit left"
+close $channel
 report_corner_slack $report_dir/vt_after.rpt "After the flavour swap"
 write_checkpoint $build_dir/7_2_vt.odb
 report_stage_time vt_swap $start
