@@ -251,3 +251,45 @@ shows the top's drop on each rail with each tile's outline, its worst node marke
    :width: 600
 
 The top is not signed off (top-signoff-3 left two DRC markers open), so this is the table of the best routed top.
+
+
+Run on top-signoff-4
+--------------------
+
+``make check-ir-placements`` (276 s) on the outputs of top-signoff-4, the fourth build after its flavour swap
+(top-vt-2), with the tile's of tile-signoff-7. It passes:
+
+.. code-block:: text
+
+   ir_placements: VDD worst node of the die in the flow analysis 1.456% (10.190 mV on M4), sign-off's worst pin 1.457%
+   ir_placements: VSS worst node of the die in the flow analysis 1.540% (10.777 mV on M4), sign-off's worst pin 1.541%
+   rail  placement    top %  inner %   pin %  tile %   sum %  x1.25 %  limit  result
+   VDD   u_tile0      0.364    0.364   0.284   0.313   0.677    0.846     3%  ok
+   VDD   u_tile1      0.433    0.433   0.307   0.313   0.746    0.932     3%  ok
+   VDD   u_tile2      0.436    0.436   0.312   0.313   0.749    0.936     3%  ok
+   VDD   u_tile3      0.727    0.727   0.470   0.313   1.039    1.299     3%  ok
+   VDD   u_tile4      0.415    0.415   0.344   0.313   0.728    0.910     3%  ok
+   VDD   u_tile5      0.346    0.346   0.314   0.313   0.659    0.824     3%  ok
+   VDD   u_tile6      0.339    0.339   0.318   0.313   0.652    0.815     3%  ok
+   VDD   u_tile7      0.605    0.605   0.427   0.313   0.918    1.147     3%  ok
+   VDD   top cells        -        -   1.457       -   1.457    1.822     3%  ok
+   VSS   u_tile0      0.374    0.374   0.295   0.323   0.697    0.871     3%  ok
+   VSS   u_tile1      0.315    0.315   0.252   0.323   0.638    0.797     3%  ok
+   VSS   u_tile2      0.336    0.336   0.258   0.323   0.658    0.823     3%  ok
+   VSS   u_tile3      0.512    0.512   0.317   0.323   0.835    1.043     3%  ok
+   VSS   u_tile4      0.404    0.404   0.354   0.323   0.726    0.908     3%  ok
+   VSS   u_tile5      0.471    0.471   0.374   0.323   0.793    0.992     3%  ok
+   VSS   u_tile6      0.478    0.478   0.388   0.323   0.801    1.001     3%  ok
+   VSS   u_tile7      0.769    0.769   0.551   0.323   1.092    1.365     3%  ok
+   VSS   top cells        -        -   1.541       -   1.541    1.927     3%  ok
+
+   ir_placements: PASS, every placement within 3% at 1.25 times virus power
+
+The worst placement is again ``u_tile7`` on VSS, 1.365% at 1.25 times virus power, and every figure is within 0.001
+points of the third build's. The map, from ``make ir-placements-map``:
+
+.. image:: ir_placements_signoff4.png
+   :width: 600
+
+The database of the sign-off that follows (top-signoff-5) differs from this one by one delay cell's flavour (an RVT
+HB4xp67 swapped for its LVT twin, no wire changed); the analysis was not run again on it.
