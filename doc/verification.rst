@@ -401,7 +401,9 @@ netlists of top-eco-2 and tile-route-4 the seven runs passed (clean ``BIST_FAIL`
 the bank faults 00200000) in 25 minutes on two jobs, 879 s of it the Verilator build, 6.7 GB resident
 (``runs/top_signoff.rst``). On the netlists of top-eco-5 (the third build, before its flavour swap, which changes no
 function) and tile-route-4 they passed again with the same words, in 1,734 s beside the top's sign-off, 1,064 s of it
-the build, each run 147 to 184 s.
+the build, each run 147 to 184 s. On the netlists of the fourth build after its flavour swap (top-vt-2 at commit
+``e3c3ded``) and tile-route-4 they passed again with the same words, in 1,138 s beside the top's sign-off
+(top-signoff-4), each run 117 to 127 s.
 
 Running the bench
 -----------------

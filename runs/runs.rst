@@ -973,6 +973,18 @@ One row for each run of the flow that decided something, failed ones included. S
      - 0
      - (not read)
      - :doc:`top_signoff`
+   * - top-signoff-4
+     - cobar_cms
+     - full sign-off of top-vt-2 (``signoff run -j 12 --record``, 2,738 s): SIGNOFF FAIL, 28 checks pass, DRC, LVS,
+       routing, slack, clocks and IR among them; electrical fails on the slew of one delay cell's net at SS (368.8 ps
+       at ``hold21446``, 370.3 ps at its load, against 320 ps)
+     - +5.0
+     - 0
+     - +1.0 (FF)
+     - 0
+     - 0
+     - 10,082 (sign-off)
+     - :doc:`top_signoff`
 
 RTL freeze
 ----------

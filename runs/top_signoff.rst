@@ -532,3 +532,50 @@ The build ran through make from the floorplan (the new constraint changes the fl
 
 .. image:: top_vt2.png
    :width: 300
+
+Fourth full sign-off of the top (top-signoff-4)
+-----------------------------------------------
+
+``signoff run signoff/cobar_cms.toml -j 12 --record`` on top-vt-2 (final database written at 18:44 UTC), from 18:45
+to 19:31 UTC, 2,738 s, with ``make bist-faults-netlist`` beside it:
+
+.. code-block:: text
+
+   SIGNOFF FAIL cobar_cms (not signed off): 28 passed; failed: electrical; not applicable: frozen, antenna, rebuilt,
+     faults, record
+   FAIL  electrical   11 of 13 items passed, 280 s
+           fail slew/func/SS: 2 pins over; worst u_l1_ram2.expected_q$_SDFF_PN0_/SI 0.3703 ns (at most 0.32),
+             hold21446/Y 0.3688 ns (at most 0.32)
+           fail slew/shift/SS: the same 2 pins
+   PASS  drc          3 of 3 items passed, 2729 s
+           note: the deck ran on 288 of the die's 1440 windows; --seed draws others
+           note: 281348 markers lie in 18 rules that stock blocks break too, and are not judged
+
+Every other check passed, DRC among them for the first time: the two M4 spacing markers of top-signoff-2 and -3 are
+gone with the abstract that carries the tile router's patches. Slack passed with setup +5.048 ps at SS and hold
++1.005 ps at FF; power 226.95 mW at TT over the virus window; the figures are in ``runs/signoff.csv``. The only miss is
+the slew of one net: ``hold21446``, an RVT HB4xp67 that the post-route ECO put on a scan hop into ``u_l1_ram2``'s
+collar, drives a wire that came out longer after the full reroute than the ECO's estimate. The flow's own timing gave
+the same 368.8 ps. Its hold path had 89.4 ps to spare at FF and 199.2 ps at SS. As LVT (same footprint and pins) the
+cell gives 298.9 ps and keeps 73.4 ps of hold at FF (trial on top-vt-2). The flavour-swap stage now has a slew pass
+that does this for the driver of each pin over its limit (commit ``95e2a7c``).
+
+The project's own scripts on top-signoff-4's outputs (``runs/ir_placements.rst`` for IR):
+
+* ``make check-flat-timing`` (187 s): FAIL on one path. Setup -9.7 ps at SS from ``axi_wdata[19]`` to
+  ``u_dma.w_data_q[19]``, a path of the top alone, which OpenSTA with the tile's view times at +8.4 ps on the same
+  netlist and parasitics. The port budgets count from the register nearest the mean clock arrival (the specification's
+  budget reference), and with the tiles' registers counted the mean moves from 754.1 to 764.7 ps and the reference
+  arrival from 802.1 to 820.1 ps. No path that crosses a tile boundary misses: the worst is +4.5 ps of setup at SS
+  (``core0_req_addr[8]`` into ``u_tile0``) and +8.8 ps of hold at FF (``core7_req_be[1]`` into ``u_tile7``), against
+  -129.2 and -7.1 ps on top-signoff-3. Flat worst: setup -9.7 ps at SS and +254.3 ps at FF; hold +12.2 ps at SS and
+  +1.0 ps at FF.
+* ``make check-scan-tile`` (43 s, on tile-signoff-7's netlist): PASS, 4 chains shift 4,074 flops.
+* ``make check-scan-top`` (213 s): PASS, 41 chains shift 44,465 flops, the eight tiles' included.
+* ``make check-ir-placements`` (276 s): PASS, worst ``u_tile7`` on VSS, 1.365% at 1.25 times virus power.
+* ``make check-layout-targets`` (5 s): PASS. SLVT 0.00% of 19,395 tile cells and of 59,835 top cells (one SLVT cell),
+  tile utilization 53.69%, channels 10.35 to 10.94 um.
+* ``make check-tile-routing`` (18 s): FAIL, still pending. 7,426 top shapes below M6 over the tiles, 701 to 1,068 a
+  tile, the deepest 0.492 um inside a tile's edge, all within the abstract's 0.5 um strips.
+* ``make bist-faults-netlist`` (1,138 s) on top-vt-2's and tile-route-4's netlists: PASS. In all 7 runs ``BIST_FAIL``
+  named exactly the faulty macro.
