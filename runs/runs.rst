@@ -985,6 +985,28 @@ One row for each run of the flow that decided something, failed ones included. S
      - 0
      - 10,082 (sign-off)
      - :doc:`top_signoff`
+   * - top-vt-3
+     - cobar_cms
+     - the flavour-swap stage again on top-eco-6 with its slew pass (commit ``95e2a7c``): as top-vt-2, and
+       ``hold21446`` RVT to LVT (368.8 to 298.9 ps at SS), no pin over its slew limit left
+     - +5.0
+     - 0
+     - +1.0 (FF)
+     - 0
+     - 0
+     - (not read)
+     - :doc:`top_signoff`
+   * - top-signoff-5
+     - cobar_cms
+     - full sign-off of top-vt-3 (``signoff run -j 12 --record``, 2,992 s): SIGNOFF PASS, 29 checks, DRC, LVS,
+       routing, electrical, slack, clocks, IR, gate simulation with its BIST run and mutants among them
+     - +5.0
+     - 0
+     - +1.0 (FF)
+     - 0
+     - 0
+     - 10,082 (sign-off)
+     - :doc:`top_signoff`
 
 RTL freeze
 ----------

@@ -29,16 +29,16 @@ cobar_cms,bench_load_miss_cycles,14
 cobar_cms,bench_stores_per_cycle,1
 cobar_cms,bench_virus_end_ns,8270.5
 cobar_cms,bench_virus_start_ns,6826.01
-cobar_cms,cell_area_um2,10110.3
+cobar_cms,cell_area_um2,10081.8
 cobar_cms,core_area_um2,139912
 cobar_cms,die_area_um2,141554
 cobar_cms,excepted_endpoints,1788
 cobar_cms,exceptions,22
-cobar_cms,hold_slack_ns,0.000762
+cobar_cms,hold_slack_ns,0.001005
 cobar_cms,max_delays_ns,11.111
 cobar_cms,period_ns,1.111
-cobar_cms,power_mw,227.176
-cobar_cms,setup_slack_ns,0.00371
+cobar_cms,power_mw,226.952
+cobar_cms,setup_slack_ns,0.005048
 cobar_cms,synth_cells,43373
 cobar_cms,timed_endpoints,63782
-cobar_cms,wire_length_um,977342
+cobar_cms,wire_length_um,977992

@@ -579,3 +579,25 @@ The project's own scripts on top-signoff-4's outputs (``runs/ir_placements.rst``
   tile, the deepest 0.492 um inside a tile's edge, all within the abstract's 0.5 um strips.
 * ``make bist-faults-netlist`` (1,138 s) on top-vt-2's and tile-route-4's netlists: PASS. In all 7 runs ``BIST_FAIL``
   named exactly the faulty macro.
+
+Fifth full sign-off of the top (top-signoff-5)
+----------------------------------------------
+
+The flavour-swap stage ran again on top-eco-6 with its slew pass (top-vt-3, commit ``95e2a7c``). It made the same
+swaps as top-vt-2 and one more: ``hold21446`` from RVT to LVT, 370.3 to 300.8 ps at its load, leaving no pin over its
+slew limit (``vt_swap.log``). ``final``, GDS and views followed through make (top-final 359 s, top-gds 14 s, top-views
+208 s). ``signoff run signoff/cobar_cms.toml -j 12 --record`` then ran from 19:43 to 20:33 UTC, 2,992 s:
+
+.. code-block:: text
+
+   SIGNOFF PASS cobar_cms: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+All 29 checks passed: lock, size, placement, crossings (9), structure, design, grid, parasitics, electrical (13),
+slack (36), corners (11), LVS, equiv, power, bench (14 tests), coverage, macros, IR, gate simulation (20, with the BIST
+run), routing, RTL, clocks, constrained, exceptions, sdc, mutants, DRC (288 of the die's 1,440 windows, as each run of
+the deck draws), levels and goals. The recorded figures (``runs/signoff.csv``) are setup +5.048 ps at SS, hold
++1.005 ps at FF, 226.952 mW at TT over the virus window, 63,782 timed endpoints and 977,990 um of wire. IR drop is
+1.457% on VDD and 1.541% on VSS against 2%. Mutant survivors are 18, 21 and 24, as before.
+
+The project's own scripts ran on top-signoff-4's outputs (above). This database differs from that one by the one
+cell's flavour, and the scripts were not run again on it.
