@@ -380,7 +380,7 @@ alone (rows 37 to 46).
        ``u_tile3`` ``l1_wdata[119]``.
      - high
      - The strips take the patches from the tile's DEF as well (35,451 patches read, 90 more strip shapes).
-     - sign-off's DRC on the merged layout: 2 M4.S.2 markers in top-signoff-3, the fourth build's DRC
+     - sign-off's DRC on the merged layout: 2 M4.S.2 markers in top-signoff-3, none in top-signoff-4 and -5
    * - 51
      - The tile's timing view has no transition limit on its pins, so nothing bounded the slew of the top's nets into
        the tiles: the barrier's broadcast of ``bar_inv_base[19]`` (one INVx11, 153 fF across the die) reached
@@ -389,7 +389,8 @@ alone (rows 37 to 46).
      - The top's constraints set the kit's limit of 320 ps on every pin (``set_max_transition`` on the design), so
        placement, repair and sign-off's slew check all see the tile pins.
      - flat timing at SS (``make check-flat-timing``: -129.2 ps into ``u_tile7`` on top-signoff-3, which sign-off with
-       the view passed); sign-off's slew check on the fourth build
+       the view passed; the worst path across a tile boundary +4.5 ps on top-signoff-4); sign-off's slew check
+       (passes in top-signoff-5)
    * - 52
      - A Liberty arc holds one delay, and ``write_timing_model`` writes the late one, so the tile's FF view gave each
        output the late clock-to-output (through the late clock tree, with the clock variation and a 65 ps clock edge)
@@ -400,4 +401,5 @@ alone (rows 37 to 46).
        derates, with the clock wire at its early delay and a 10 ps clock edge (``flow/tile/view_early_outputs.py``;
        850 tables, by 29.0 to 240.5 ps). The same path then reads -3.7 ps with the view on the third build's database.
        Setup from a tile output at FF reads early by as much; setup binds at SS, which keeps the late arcs.
-     - flat timing at FF on the fourth build; sign-off's hold at FF with the new view
+     - flat timing at FF: the worst hold across a tile boundary +8.8 ps on top-signoff-4; sign-off's hold at FF with
+       the new view, +1.0 ps (top-signoff-5)

@@ -6,8 +6,9 @@ the 24 SRAM macros and the top's own logic. You place it once per cluster, with 
 cores 4 to 7 its east edge, the DMA engine and the APB master on its south side, and your bump array over it. What is
 seen at the ports and in the registers is specified in :doc:`interface`, and this page cites it rather than repeat it.
 
-The top is not signed off. Every figure below names the file or run that it was read from, and `Open items`_ lists
-every miss that still stands.
+Both levels are signed off: the tile by tile-signoff-6 and its release run tile-signoff-7, the top by top-signoff-5
+(``SIGNOFF PASS``, the fourth build after its flavour swap, top-vt-3). Every figure below names the file or run that it
+was read from, and `Open items`_ lists what the project's own checks still find.
 
 Outline and pins
 ----------------
@@ -156,10 +157,10 @@ moment. Drive the cluster's ``clk`` pin early by the cluster's insertion delay, 
      - ``build/cms_tile/reports/views_latency_*.rpt``, tile build of 18 entries (database sha256 ``6f76b26d``)
    * - ``cobar_cms``
      - ``clk``
-     - 721.5
-     - 521.4
-     - 404.9
-     - ``build/cobar_cms/reports/views_latency_*.rpt``, the third build after its flavour swap (top-vt-1, extracted)
+     - 724.1
+     - 523.9
+     - 407.5
+     - ``build/cobar_cms/reports/views_latency_*.rpt``, the fourth build after its flavour swap (top-vt-3, extracted)
    * - ``cobar_cms``
      - ``pclk``
      - not measured
@@ -416,10 +417,9 @@ view's file, sha256 and source, and ``pin_map.txt``.
      - the committed constraints of each mode
      - a stand-alone budget reference: they source the sign-off procedure file (see `Port budgets`_)
 
-The tile's hand-off was collected from a copy of the tile build of 18 entries, with all eleven views, the manifest and
-the pin map written and no stage run again. On the third build of the top (top-vt-1), ``make handoff`` collected the top's 11 views with
-their manifest, and refused the tile's GDS, whose stamp hashes all of ``flow/tile/tile.mk``, which changed after the GDS
-was streamed (only the views' rule).
+On the signed-off builds (tile-route-4, its GDS streamed again by ``flow/tile/stream.sh`` with the same layout, and the
+top's top-vt-3), ``make handoff`` collected the 11 views of each level with their manifests (PASS for both). The GDS
+stamp now hashes the stream-out script, not all of ``flow/tile/tile.mk``.
 
 Open items
 ----------
@@ -433,21 +433,18 @@ The file itself is the authority, and a row leaves it when its check passes.
 
    * - key
      - figure
-   * - ``cobar_cms:drc``
-     - two M4 end-to-end spacing markers (M4.S.2, 40 nm) at (45.24, 404.89) and (45.27, 404.89) um, where the top's
-       net ``u_l1_ram3.wdata[119]`` meets ``u_tile3``'s pin ``l1_wdata[119]``: an M4 patch of the tile's own router that
-       the abstract left out stands 27 nm from the top's patch (top-signoff-3); the abstract now carries such patches,
-       and the top has not been routed on it. Every other check of the top passes in that run, setup +3.7 ps at SS and
-       hold +0.8 ps at FF among them
    * - ``flat_timing``
-     - setup -129.2 ps at SS from ``u_barrier.inv_base_q[19]`` into ``u_tile7``, which the top timed with the tile's
-       views passes, and hold -7.1 ps at FF out of ``u_tile4`` into the crossbar (top-signoff-3's database)
+     - setup -9.7 ps at SS from ``axi_wdata[19]`` to ``u_dma.w_data_q[19]``, a path of the top alone: the port
+       budgets count from the register nearest the mean clock arrival, which moves from 754.1 to 764.7 ps once the
+       tiles' registers are counted, and the input's reference arrival from 802.1 to 820.1 ps; no path across a tile
+       boundary misses (worst +4.5 ps of setup at SS, +8.8 ps of hold at FF; top-signoff-4's database)
    * - ``tile_routing``
-     - 6,852 signal shapes of the top below M6 over the tiles, 671 to 987 a tile (top-signoff-3's database); in
-       top-route-23 every one lay in the abstract's 0.5 um edge strips, where the top reaches the pins
+     - 7,426 signal shapes of the top below M6 over the tiles, 701 to 1,068 a tile, the deepest 0.492 um inside an
+       edge, all in the abstract's 0.5 um edge strips where the top reaches the pins (top-signoff-4's database)
    * - ``clock_targets``
-     - the tiles' registers up to 11.4 ps late at SS against 10 ps; top registers spread 170.2 ps and bank macros
-       99.5 ps at SS; bank macros not tapped 50 ps ahead of their controllers' registers (top-cts-23)
+     - the tiles' registers up to 11.2 ps late at SS against 10 ps (top-cts-24), before the flavour swap moved four
+       tiles' chains earlier for hold; top registers spread 170.2 ps and bank macros 99.5 ps at SS (top-cts-23); bank
+       macros not tapped 50 ps ahead of their controllers' registers
 
 The per-placement IR figures take the worst node under each tile's outline from the flow's own
 analysis of the top's grid, since sign-off's voltage file gives only the tile's supply-pin node.

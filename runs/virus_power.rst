@@ -41,9 +41,9 @@ IR check of the same run: VDD 0.313% and VSS 0.323% of the supply against 0.4%.
 Top
 ---
 
-From the full sign-off of ``cobar_cms`` on top-eco-5 (top-signoff-2, ``runs/top_signoff.rst``), started on 2026-12-25
-at 12:05 UTC on the routed top of flow ``e51a0fc`` with the tile of tile-route-4. The top is not signed off: that run
-left setup at -5.9 ps at SS and two DRC markers open; its power and IR checks passed.
+From the full sign-off of ``cobar_cms`` on the fourth build after its flavour swap (top-signoff-5,
+``runs/top_signoff.rst``), started on 2026-12-25 at 19:43 UTC on the database of flow ``95e2a7c`` with the tile of
+tile-route-4. That run ended ``SIGNOFF PASS``.
 
 Workload run (``activity/run.log``)::
 
@@ -53,22 +53,24 @@ Workload run (``activity/run.log``)::
    FIGURE virus_start_ns 6826.012
    FIGURE virus_end_ns 8270.500
 
-Activity file: ``activity/activity.tcl``, 236,016 lines over the window, for the top's final netlist with the eight
+Activity file: ``activity/activity.tcl``, 233,120 lines over the window, for the top's final netlist with the eight
 tiles inside it.
 
 Power check (``report.json``, check ``power``)::
 
-   annotated    pass  100 % (at least 95), of 234191 pins
-   total        pass  227.2 mW on the run test=workload, mode func, corner TT
+   annotated    pass  100 % (at least 95), of 231295 pins
+   total        pass  227 mW on the run test=workload, mode func, corner TT
    period/clk   pass  the workload test=workload runs clk at 1.112 ns, and the mode func signs it off at 1.111 ns
    period/pclk  pass  the workload test=workload runs pclk at 10 ns, and the mode func signs it off at 10 ns
    note: activity is counted from 6826.01 to 8270.5 ns of the run's 8690.84
    note: each cms_tile counts with the 3.719 mW of its own run
 
-Figures of the same check: 227.174 mW in all (recorded in ``runs/signoff.csv``), of which the 24 SRAM macros 203.237 mW
-at the specification's estimates, internal 71.444 mW, switching 10.871 mW, leakage 3.108 mW, clock network 6.401 mW.
+Figures of the same check: 226.952 mW in all (recorded in ``runs/signoff.csv``), of which the 24 SRAM macros 203.236 mW
+at the specification's estimates, internal 71.311 mW, switching 10.782 mW, leakage 3.107 mW, clock network 6.387 mW.
 
 IR check of the same run, at that power (static, fed over the 48 bump pin shapes of each rail on M9)::
 
    drop/VDD  pass  1.4573 % (at most 2), 10.2 mV at u_l1_ram3.u_macro (17.705, 394.992)
-   drop/VSS  pass  1.5416 % (at most 2), 10.8 mV at u_l1_ram7.u_macro (301.975, 394.608)
+   drop/VSS  pass  1.5414 % (at most 2), 10.8 mV at u_l1_ram7.u_macro (301.975, 394.608)
+
+The third build's sign-off (top-signoff-2, on top-eco-5) had 227.174 mW over the same window.
