@@ -1007,6 +1007,17 @@ One row for each run of the flow that decided something, failed ones included. S
      - 0
      - 10,082 (sign-off)
      - :doc:`top_signoff`
+   * - top-signoff-6
+     - cobar_cms
+     - release sign-off of top-vt-3 at commit ``95f60ac`` (``signoff run -j 12 --release``, 2,849 s): SIGNOFF PASS,
+       30 checks, the record compared
+     - +5.0
+     - 0
+     - +1.0 (FF)
+     - 0
+     - 0
+     - 10,082 (sign-off)
+     - :doc:`top_signoff`
 
 RTL freeze
 ----------

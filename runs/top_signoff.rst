@@ -601,3 +601,13 @@ the deck draws), levels and goals. The recorded figures (``runs/signoff.csv``) a
 
 The project's own scripts ran on top-signoff-4's outputs (above). This database differs from that one by the one
 cell's flavour, and the scripts were not run again on it.
+
+Release sign-off of the top (top-signoff-6)
+-------------------------------------------
+
+``signoff run signoff/cobar_cms.toml -j 12 --release --out build/signoff/cobar_cms_release`` on the same database as
+top-signoff-5, with the working tree at commit ``95f60ac``, 2,849 s:
+
+.. code-block:: text
+
+   SIGNOFF PASS cobar_cms: 30 passed; not applicable: frozen, antenna, rebuilt, faults
