@@ -24,9 +24,12 @@ SIGNOFF_TOP_TARGETS ?= top-place top-final top-gds top-views
 # pinned number of cores. The tile is signed off into the default folder,
 # where the top's check of the levels looks for it. Make stops at the first
 # step that fails, after the steps beside it have ended. Each step's wall time
-# goes to build/signoff_times.txt.
+# goes to build/signoff_times.txt. Both levels are signed off with --release,
+# the release bars, so that one make signoff from a clean checkout is also each
+# level's release run at that commit; SIGNOFF_RELEASE= runs without them.
 SIGNOFF_TILE_CORES ?= 4
 SIGNOFF_TOP_CORES ?= 12
+SIGNOFF_RELEASE ?= --release
 SIGNOFF_TIMES := build/signoff_times.txt
 TIMED = sh scripts/timed.sh $(SIGNOFF_TIMES)
 
@@ -48,7 +51,7 @@ signoff-tile-flow:
 	for target in $(SIGNOFF_TILE_TARGETS); do $(MAKE) $$target || exit 1; done
 
 signoff-tile:
-	signoff run signoff/cms_tile.toml -j $(SIGNOFF_TILE_CORES)
+	signoff run signoff/cms_tile.toml -j $(SIGNOFF_TILE_CORES) $(SIGNOFF_RELEASE)
 
 signoff-top-rtl:
 	signoff run signoff/cobar_cms.toml --only lock,design,bench,coverage,mutants -j 2 --out build/signoff/cobar_cms_rtl
@@ -57,7 +60,7 @@ signoff-top-flow:
 	for target in $(SIGNOFF_TOP_TARGETS); do $(MAKE) $$target || exit 1; done
 
 signoff-top:
-	signoff run signoff/cobar_cms.toml -j $(SIGNOFF_TOP_CORES)
+	signoff run signoff/cobar_cms.toml -j $(SIGNOFF_TOP_CORES) $(SIGNOFF_RELEASE)
 
 # The project's own scripts on the signed-off levels
 # Every script runs, and the step fails if any of them failed.
