@@ -15,7 +15,7 @@ SIGNOFF_TOP_TARGETS ?= top-place top-final top-gds top-views
 .PHONY: check-scan-tile check-scan-top check-flat-timing check-ir-placements ir-placements-map check-layout-targets
 .PHONY: check-scan-bad check-flat-timing-bad check-ir-placements-bad check-layout-targets-bad check-bad
 .PHONY: check-scan-top-bad check-scan-top-placed check-scan-top-placed-bad check-tile-routing check-tile-routing-bad
-.PHONY: check-flat-timing-unannotated-bad check-flat-timing-scan-bad
+.PHONY: check-flat-timing-unannotated-bad check-flat-timing-scan-bad report-clock-offsets
 
 # Every level from a clean checkout to GDS, sign-off at each, then the scripts
 # Each level runs in a make of its own, so that the top's makefile finds the
@@ -84,6 +84,24 @@ check-flat-timing:
 	$(CHECKS_PYTHON) scripts/signoff/flat_timing.py \
 	  --tile-netlist $(SIGNOFF_TILE)/layout/final.v --tile-parasitics '$(SIGNOFF_TILE)/parasitics/{corner}.spef' \
 	  --top-netlist $(SIGNOFF_TOP)/layout/final.v --top-parasitics '$(SIGNOFF_TOP)/parasitics/{corner}.spef'
+
+# Clock arrival of each sink group in the flat top, at SS and FF
+# A report with no verdict: each tile's registers, the bank controllers, their
+# macros' collars and the macros against the mean of the top's own registers,
+# on the routed parasitics of both levels, into build/checks/clock_offsets.
+CLOCK_OFFSETS := $(CHECKS_BUILD)/clock_offsets
+report-clock-offsets:
+	mkdir -p $(CLOCK_OFFSETS)
+	pids=""; for corner in SS FF; do \
+	  CLOCK_CORNER=$$corner CLOCK_THREADS=4 CLOCK_TILE_NETLIST=$(SIGNOFF_TILE)/layout/final.v \
+	  CLOCK_TOP_NETLIST=$(SIGNOFF_TOP)/layout/final.v CLOCK_TOP_SPEF=$(SIGNOFF_TOP)/parasitics/$$corner.spef \
+	  CLOCK_TILE_SPEF=$(SIGNOFF_TILE)/parasitics/$$corner.spef CLOCK_SDC=constraints/cobar_cms.func.sdc \
+	  FLOW_HOME=$${FLOW_HOME:-/opt/orfs/flow} \
+	  sta -no_init -no_splash -exit scripts/signoff/clock_offsets.tcl > $(CLOCK_OFFSETS)/$$corner.log 2>&1 & pids="$$pids $$!"; \
+	done; failed=0; for pid in $$pids; do wait $$pid || failed=1; done; \
+	for corner in SS FF; do grep -q '^CLOCK done' $(CLOCK_OFFSETS)/$$corner.log || failed=1; done; \
+	grep -h '^CLOCK' $(CLOCK_OFFSETS)/SS.log $(CLOCK_OFFSETS)/FF.log | grep -v 'CLOCK done'; \
+	if [ $$failed -ne 0 ]; then echo "report-clock-offsets: a session failed, see $(CLOCK_OFFSETS)"; exit 1; fi
 
 # IR drop of each tile placement at 1.25 times the virus power
 # The top's drop is the worst node under each tile's outline in the flow's own
