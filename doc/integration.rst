@@ -436,15 +436,16 @@ The file itself is the authority, and a row leaves it when its check passes.
    * - ``flat_timing``
      - setup -9.7 ps at SS from ``axi_wdata[19]`` to ``u_dma.w_data_q[19]``, a path of the top alone: the port
        budgets count from the register nearest the mean clock arrival, which moves from 754.1 to 764.7 ps once the
-       tiles' registers are counted, and the input's reference arrival from 802.1 to 820.1 ps; no path across a tile
+       tiles' registers are counted (they arrive 14.1 ps after the top's on average at SS, ``clock_targets``), and the input's reference arrival from 802.1 to 820.1 ps; no path across a tile
        boundary misses (worst +4.5 ps of setup at SS, +8.8 ps of hold at FF; top-signoff-4's database)
    * - ``tile_routing``
      - 7,426 signal shapes of the top below M6 over the tiles, 701 to 1,068 a tile, the deepest 0.492 um inside an
        edge, all in the abstract's 0.5 um edge strips where the top reaches the pins (top-signoff-4's database)
    * - ``clock_targets``
-     - the tiles' registers up to 11.2 ps late at SS against 10 ps (top-cts-24), before the flavour swap moved four
-       tiles' chains earlier for hold; top registers spread 170.2 ps and bank macros 99.5 ps at SS (top-cts-23); bank
-       macros not tapped 50 ps ahead of their controllers' registers
+     - each tile's registers 1.3 to 42.9 ps late of the top's at SS (``u_tile7`` the latest) and 18.4 ps early to
+       13.8 ps late at FF, against 10 ps; the top's registers spread 152.9 ps at SS; each bank's macros 10.1 to
+       65.5 ps ahead of their controller's registers, where the plan taps them about 50 ps after (``make
+       report-clock-offsets`` on top-signoff-5's netlists and parasitics)
 
 The per-placement IR figures take the worst node under each tile's outline from the flow's own
 analysis of the top's grid, since sign-off's voltage file gives only the tile's supply-pin node.

@@ -1018,6 +1018,18 @@ One row for each run of the flow that decided something, failed ones included. S
      - 0
      - 10,082 (sign-off)
      - :doc:`top_signoff`
+   * - top-clock-1
+     - cobar_cms
+     - ``make report-clock-offsets`` on top-signoff-5's netlists and parasitics (commit ``901f4af``): tiles' registers
+       1.3 to 42.9 ps late of the top's at SS, 18.4 ps early to 13.8 ps late at FF; mean of all registers 764.7 ps
+       against 754.3 ps for the top's own, the cause of the flat-timing miss
+     - (not read)
+     - (not read)
+     - (not read)
+     - (not read)
+     - (not read)
+     - (not read)
+     - :doc:`top_signoff`
 
 RTL freeze
 ----------

@@ -611,3 +611,48 @@ top-signoff-5, with the working tree at commit ``95f60ac``, 2,849 s:
 .. code-block:: text
 
    SIGNOFF PASS cobar_cms: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Clock offsets of the signed-off top (top-clock-1)
+-------------------------------------------------
+
+``make report-clock-offsets`` (commit ``901f4af``) loads top-signoff-5's netlists with the extracted parasitics of
+both levels, each tile's under its instance, constrains them with the functional SDC on propagated clocks, and prints
+the clock arrival of each sink group, each register's taken midway between its early and late arrival at its active
+edge, as sign-off's port budgets take it. It is a report and makes no verdict. About four minutes a corner on four
+threads. Excerpt (``build/checks/clock_offsets``; the last column is the group's mean less the mean of the top's own
+registers, bank controllers and collars among them):
+
+.. code-block:: text
+
+   CLOCK group              corner  sinks    min_ps   mean_ps    max_ps spread_ps  mean-top_ps
+   CLOCK top_registers      SS   11799     684.4     754.3     837.3     152.9         +0.0
+   CLOCK u_tile0            SS    4074     737.2     769.8     794.9      57.7        +15.5
+   CLOCK u_tile1            SS    4074     730.6     763.2     788.3      57.7         +8.9
+   CLOCK u_tile2            SS    4074     725.1     757.7     782.8      57.7         +3.4
+   CLOCK u_tile3            SS    4074     723.0     755.6     780.7      57.7         +1.3
+   CLOCK u_tile4            SS    4074     731.5     764.2     789.2      57.7         +9.9
+   CLOCK u_tile5            SS    4074     734.2     766.8     791.9      57.7        +12.5
+   CLOCK u_tile6            SS    4074     740.4     773.0     798.1      57.7        +18.7
+   CLOCK u_tile7            SS    4074     764.6     797.2     822.3      57.7        +42.9
+   CLOCK tile_registers     SS   32592     723.0     768.5     822.3      99.3        +14.1
+   CLOCK bank_macros        SS      16     663.7     729.7     801.0     137.3        -24.6
+   CLOCK l1_macros          SS       8     669.3     705.7     769.6     100.3        -48.7
+   CLOCK top_registers      FF   11799     378.9     417.9     492.5     113.6         +0.0
+   CLOCK u_tile0            FF    4074     384.0     402.4     414.7      30.7        -15.5
+   CLOCK u_tile4            FF    4074     381.1     399.5     411.8      30.7        -18.4
+   CLOCK u_tile7            FF    4074     413.3     431.7     444.0      30.7        +13.8
+   CLOCK tile_registers     FF   32592     381.1     418.9     444.0      62.9         +1.0
+
+Against the 10 ps target, the tiles are 1.3 to 42.9 ps late at SS and 18.4 ps early to 13.8 ps late at FF. The clock
+tree stage had predicted 11.2 ps late to 7.1 ps early at SS and 2.5 ps late to 8.3 ps early at FF (top-cts-24, on
+placement parasitics). Every tile has the same spread, so the offsets lie in the top's chains to the tiles' clock pins.
+The setup path into ``u_tile7/bar_arrive_reg`` (a separate OpenSTA session at SS on the same inputs, not committed)
+shows why ``u_tile7`` is the latest: its chain has eight stages over long wires, 5 to 9 ps of wire each, and a last
+BUFx4 that drives seven pins with 74.7 ps of slew and 18.1 ps of wire to the tile, 375.8 ps from the trunk to the pin;
+``u_tile0``'s sixteen short stages take 363.5 ps. The mean of all registers, tiles' included, is 764.7 ps, against
+754.3 ps for the top's own; that shift is the cause of the flat-timing miss on ``axi_wdata[19]`` (``signoff/pending``,
+``flat_timing``). Each bank's macros are 10.1 to 65.5 ps ahead of their controller's registers at SS, where the plan
+taps them about 50 ps after. Sign-off times every path with these arrivals and passes (top-signoff-5).
+
+A fix belongs in the routed top: tune each tile's chain on extracted parasitics (a stage more or less, or the last
+stage's size) in the post-route stage, and judge it by this report and by flat timing. It was not tried.
