@@ -1030,6 +1030,18 @@ One row for each run of the flow that decided something, failed ones included. S
      - (not read)
      - (not read)
      - :doc:`top_signoff`
+   * - release-1
+     - both
+     - ``make signoff`` from a clean checkout of commit ``24c6b32`` (tag ``v1.0``), 17,081 s: tile ``--release``
+       SIGNOFF PASS, 28 checks; top ``--release`` SIGNOFF PASS, 30 checks; the same layout as top-signoff-5 and
+       tile-signoff-7; own scripts: flat timing and tile routing fail as listed
+     - +5.0
+     - 0
+     - +1.0 (FF)
+     - 0
+     - 0
+     - 10,082 (sign-off)
+     - :doc:`release`
 
 RTL freeze
 ----------
