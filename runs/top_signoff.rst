@@ -654,5 +654,13 @@ BUFx4 that drives seven pins with 74.7 ps of slew and 18.1 ps of wire to the til
 ``flat_timing``). Each bank's macros are 10.1 to 65.5 ps ahead of their controller's registers at SS, where the plan
 taps them about 50 ps after. Sign-off times every path with these arrivals and passes (top-signoff-5).
 
-A fix belongs in the routed top: tune each tile's chain on extracted parasitics (a stage more or less, or the last
-stage's size) in the post-route stage, and judge it by this report and by flat timing. It was not tried.
+A fix belongs in the routed top: tune each tile's chain on extracted parasitics in the post-route stage, and judge it
+by this report and by flat timing. A probe on the same inputs (an OpenSTA session, not committed) swapped all eight
+stages of ``u_tile7``'s chain from RVT to LVT with ``replace_cell``, which keeps every wire. It moved that tile's
+registers from 797.2 to 703.5 ps at SS and from 431.7 to 398.6 ps at FF. That is 11.7 ps a stage at SS and 4.1 ps at
+FF, so three stages would bring ``u_tile7`` to about +8 ps at SS and +1 ps at FF. With all eight swapped, the worst
+hold at SS fell to -7.5 ps. The probe did not read the SDC again, so its port budgets kept the old mean. A flavour swap moves both corners the same way, so it
+cannot mend ``u_tile0`` (15.5 ps late at SS, 15.5 ps early at FF), whose chain would need a different share of wire
+and cell delay. Such a swap moves the mean of all registers by only about 4 ps at SS (tile 7 by about 33 ps, tiles 5
+and 6 by a few), against the 10.4 ps that the flat-timing miss needs, so that path also needs margin of its own. This
+fix was not built.
