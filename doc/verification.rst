@@ -403,7 +403,9 @@ the bank faults 00200000) in 25 minutes on two jobs, 879 s of it the Verilator b
 function) and tile-route-4 they passed again with the same words, in 1,734 s beside the top's sign-off, 1,064 s of it
 the build, each run 147 to 184 s. On the netlists of the fourth build after its flavour swap (top-vt-2 at commit
 ``e3c3ded``) and tile-route-4 they passed again with the same words, in 1,138 s beside the top's sign-off
-(top-signoff-4), each run 117 to 127 s.
+(top-signoff-4), each run 117 to 127 s. On the netlists of the release build (``make signoff`` from a clean checkout of commit
+``24c6b32``, release-1, the same netlists as top-signoff-5 and tile-signoff-7) they passed again with the same words,
+in 1,121 s on an otherwise idle machine, 642 s of it the build, each run 118.9 to 122.0 s.
 
 Running the bench
 -----------------

@@ -85,8 +85,8 @@ stage by stage over several sessions. Compared with those builds' files:
 * both GDS files have the same records; only the time stamps of the library and of each structure differ (201 records
   in the top's, 103 in the tile's).
 
-So the figures recorded for top-signoff-5 and tile-signoff-7, the BIST runs on the final netlists
-(``doc/verification.rst``), the virus-power record and the own scripts' results on these netlists hold for this build.
+The figures recorded for top-signoff-5 and tile-signoff-7 and the virus-power record were made on these netlists and
+layouts, and this run's own sign-off gave the same figures.
 
 The route
 ---------
@@ -96,9 +96,25 @@ The top's detailed route (``route.log``) ended with no violation after the same 
 sign-off ran beside it on 4 threads until 00:05 UTC. Top-route-26 took 68 min 10 s (the stage 4,175.3 s) with a peak
 of 30,446.1 MB. The post-route ECO's full reroute took 3,872.8 s (top-eco-6: 3,756.3 s).
 
-What was not run
-----------------
+After the run
+-------------
 
 ``make handoff`` ran in the same checkout after ``make signoff`` (5 s): PASS, 11 views a level with their manifests.
-The virus-power and BIST fault runs were not repeated on this build; its netlists equal
-the ones they ran on.
+``make bist-faults-netlist`` then ran on this build's final netlists (1,121 s, 642 s of it the
+Verilator build, two jobs):
+
+.. code-block:: text
+
+   run            macro     fault                    reads BIST_STATUS BIST_FAIL expected seconds  result
+   clean          -         none                         0    00000002  00000000 00000000   122.0  pass
+   l1_sa0         l1:5      sa0 word 37 bit 201          5    00000006  00000020 00000020   120.6  pass
+   l1_sa1         l1:5      sa1 word 50 bit 3            5    00000006  00000020 00000020   118.9  pass
+   l1_addr_sa1    l1:5      addr_sa1 address bit 4     160    00000006  00000020 00000020   119.8  pass
+   bank_sa0       bank:6:1  sa0 word 200 bit 63          5    00000006  00200000 00200000   119.6  pass
+   bank_sa1       bank:6:1  sa1 word 173 bit 45          5    00000006  00200000 00200000   120.1  pass
+   bank_addr_sa0  bank:6:1  addr_sa0 address bit 6     640    00000006  00200000 00200000   119.8  pass
+   bist_faults: PASS, 7 runs each reported exactly the faulty macro
+
+The top's sign-off ran its gate simulation of the whole bench, the BIST run included, within its 30 checks. The
+virus-power run was not repeated outside sign-off; the power check of the top's release run recorded the same
+226.952 mW over the same window as top-signoff-5.
