@@ -9,7 +9,8 @@ seen at the ports and in the registers is specified in :doc:`interface`, and thi
 Both levels are signed off: the tile by tile-signoff-6 and its release run tile-signoff-7, the top by top-signoff-5
 (``SIGNOFF PASS``, the fourth build after its flavour swap, top-vt-3). Release 1.0 (tag ``v1.0``, commit ``24c6b32``)
 rebuilt the same layout of both levels with ``make signoff`` from a clean checkout, and both passed sign-off with
-``--release`` (release-1); the hand-off views of that build equal these. Every figure below names the file or run that it
+``--release`` (release-1); the hand-off views of that build equal the earlier ones apart from the time stamps in
+the GDS and SPEF files, and so the manifests' hashes of them. Every figure below names the file or run that it
 was read from, and `Open items`_ lists what the project's own checks still find.
 
 Outline and pins

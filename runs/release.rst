@@ -100,6 +100,9 @@ After the run
 -------------
 
 ``make handoff`` ran in the same checkout after ``make signoff`` (5 s): PASS, 11 views a level with their manifests.
+Against the hand-off of the earlier build, the Liberty, abstracts, netlists, SDCs and pin maps are equal byte for
+byte, the SPEF files equal apart from their date lines and the GDS files apart from their time stamps, so only the
+manifests' hashes of those differ.
 ``make bist-faults-netlist`` then ran on this build's final netlists (1,121 s, 642 s of it the
 Verilator build, two jobs):
 
