@@ -56,6 +56,7 @@ module cms_tile_refill (
   logic               region_active_q;
   logic               region_clk;
   logic               match;
+  logic               start_match;
 
   // Capture the missing line
   cms_clock_gate u_line_gate (
@@ -98,6 +99,12 @@ module cms_tile_refill (
 
   assign match = region_active_q & ~|((line_q ^ region_base_q) & region_mask_q);
 
+  // A miss looked up in the cycle in which an invalidation clears valid bits
+  // is ordered ahead of it, but its refill is outstanding from the miss on:
+  // compare the missing line with that region in the miss cycle itself,
+  // since line_q holds it only from the next cycle.
+  assign start_match = region_active_q & ~|((start_line ^ region_base_q) & region_mask_q);
+
   // Check the write buffer against the line in stage L first, then against
   // the captured line. No store enters the buffer while the refill is busy,
   // so the result never goes from clear back to pending.
@@ -122,7 +129,7 @@ module cms_tile_refill (
         busy_q <= 1'b1;
         issued_q <= '0;
         received_q <= '0;
-        marked_q <= 1'b0;
+        marked_q <= start_match;
       end else begin
         if (write_q) begin
           busy_q <= 1'b0;
