@@ -76,6 +76,7 @@ module cms_regs
   logic                   write_flush_mask;
   logic                   start_flush;
   logic                   start_bist;
+  logic                   outstanding;
   logic                   response_gate_enable;
   logic                   response_clk;
   logic                   window_clk;
@@ -189,9 +190,15 @@ module cms_regs
   assign start_bist = write & ~fail & (access_index == INDEX_BIST_CMD) & command_bit;
 
   // Hold the response for the pclk side
-  // Reset leaves an error with zero data, for an access that the pclk
-  // side has not yet taken when this domain enters reset.
-  assign response_gate_enable = act | ~rst_n;
+  // The pclk side may sample the response while the acknowledge and the
+  // request are both high, so it is held then, also in reset: an access
+  // acted on before this domain entered reset returns its own result. In
+  // reset the response is loaded with an error and zero data only while
+  // none is outstanding, which includes the edge at which reset raises the
+  // acknowledge for a request not yet acted on, and every reset cycle once
+  // the request has fallen.
+  assign outstanding = ack_q & request;
+  assign response_gate_enable = act | (~rst_n & ~outstanding);
 
   cms_clock_gate u_response_gate (
     .clk         (clk),
