@@ -328,4 +328,11 @@ module cms_regs
   assign flush_start = flush_start_q;
   assign bist_start = bist_start_q;
 
+  // The response stays held while the pclk side may be taking it, in reset too
+  always_ff @(posedge clk) begin
+    if (!scan_en && outstanding) begin
+      assert (!response_gate_enable);
+    end
+  end
+
 endmodule
