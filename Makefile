@@ -43,7 +43,12 @@ bench:
 
 # RTL with the DMA port's read buffer one entry short, and with the crossbar's
 # read-data register tracked one stage short: test=dma_burst must fail on the
-# read rate with the first, and on the data of a load miss with the second
+# read rate with the first, and on the data of a load miss with the second.
+# RTL whose register file reloads its response in reset while the pclk side may
+# take it, and whose refill ignores an invalidation applied in its miss cycle:
+# test=reset_crossing must fail on a read acted on before the reset, and
+# test=flush on the load that follows such a miss. With only the response
+# gate reverted, the register file's own assertion must fire.
 BENCH_BAD_BUILD = $(CHECKS_BUILD)/bench_bad
 
 bench-bad:
@@ -51,6 +56,12 @@ bench-bad:
 	  tests/cases/bench_dma_read_buffer_short.patch +test=dma_burst,^ERROR .*dma_read_beats_per_cycle 0\.[0-9]+ on 256 beats)
 	$(call expect_miss,bench-bad-tracking,BENCH_OUT=$(BENCH_BAD_BUILD)/tracking bash scripts/bench_patched.sh \
 	  tests/cases/bench_xbar_tracking_short.patch +test=dma_burst,^ERROR .*LOAD [0-9a-f]{8} accepted at cycle [0-9]+. latency [0-9]+. data)
+	$(call expect_miss,bench-bad-response-reset,BENCH_OUT=$(BENCH_BAD_BUILD)/response_reset bash scripts/bench_patched.sh \
+	  tests/cases/bench_regs_response_reset.patch +test=reset_crossing,^ERROR .*reset_crossing: BAR_MASK read acted at [0-9.]+ ns. before rst_n reached the clk side)
+	$(call expect_miss,bench-bad-response-gate,BENCH_OUT=$(BENCH_BAD_BUILD)/response_gate bash scripts/bench_patched.sh \
+	  tests/cases/bench_regs_response_gate.patch +test=reset_crossing,Assertion failed in cms_tb.dut.u_regs)
+	$(call expect_miss,bench-bad-refill-mark,BENCH_OUT=$(BENCH_BAD_BUILD)/refill_mark bash scripts/bench_patched.sh \
+	  tests/cases/bench_refill_mark_at_miss.patch +test=flush,^ERROR .*flush: core 6 LOAD [0-9a-f]{8} hit after a miss looked up 0 cycles from the)
 
 # Four-state reset simulation, and its bad-input case
 XCHECK_BUILD = $(CHECKS_BUILD)/xcheck

@@ -59,6 +59,7 @@
    "+test=barrier",
    "+test=reset_core",
    "+test=reset_apb",
+   "+test=reset_crossing",
    "+test=bist",
    "+test=flush",
    "+test=dma",

@@ -41,6 +41,7 @@ module cms_tb;
   logic presetn = 1'b0;
   real period_ns = 1.111;
   real clk_half_ns = 0.5555;
+  real pclk_period_ns = 10.0;
 
   always begin
     #(clk_half_ns);
@@ -51,7 +52,7 @@ module cms_tb;
   initial begin
     #3.217;
     forever begin
-      #5.0;
+      #(pclk_period_ns / 2.0);
       pclk = ~pclk;
     end
   end
@@ -192,6 +193,7 @@ module cms_tb;
   longint unsigned random_state = 64'h9e37_79b9_7f4a_7c15;
   bit finishing = 1'b0;
   longint judge_from = NEVER;
+  realtime clk_rise_ns = 0;
 
   // Report an error and stop after many
   function automatic void fail(string text);
@@ -248,6 +250,12 @@ module cms_tb;
   longint last_load_accept [8];
   longint last_load_response [8];
 
+  // First miss of a stream of load hits on a held line. The load accepted in
+  // the cycle in which a broadcast invalidation is applied looks up in the
+  // cycle after, so it is the first to miss.
+  int apply_probe_core = -1;
+  longint apply_probe_miss = -1;
+
   // Power virus window
   bit virus_watch = 1'b0;
   longint virus_first = -1;
@@ -294,6 +302,9 @@ module cms_tb;
         error = model.respond(k, core_rsp_data[k], core_rsp_err[k], cycle);
         if (error != "") fail($sformatf("core %0d: %s", k, error));
         if (model.last_op == LOAD) last_load_response[k] = cycle;
+        if (k == apply_probe_core && apply_probe_miss < 0 && model.last_op == LOAD && model.last_latency > 3) begin
+          apply_probe_miss = model.last_accepted;
+        end
         if (model.last_op == LOAD && model.last_latency == 3 && model.last_accepted >= measure_start &&
             model.last_accepted < measure_end) begin
           measured_hits[k]++;
@@ -702,6 +713,7 @@ module cms_tb;
   // Main clocked process
   always @(posedge clk) begin
     cycle++;
+    clk_rise_ns = $realtime;
     watch_core_reset();
     watch_bist();
     serve_cores();
@@ -1664,6 +1676,153 @@ module cms_tb;
     wait_idle();
   endtask
 
+  // Drop rst_n alone now, with the cores and the DMA engine reset with it
+  function automatic void assert_core_reset();
+    rst_n = 1'b0;
+    core_reset_fall = cycle;
+    core_reset_rise = -1;
+    core_reset_fall_ns = $realtime;
+    abandon_cores();
+    abandon_dma();
+    axi_quiet_until = cycle + RESET_ANSWER_CYCLES;
+  endfunction
+
+  // Release rst_n at the next clk edge
+  task automatic release_core_reset();
+    @(posedge clk);
+    rst_n <= 1'b1;
+    core_reset_rise = cycle;
+    core_reset_rise_ns = $realtime;
+    core_ready_seen = 1'b0;
+  endtask
+
+  // Take the time through a variable: Verilator 5.046 gives $realtime in whole
+  // ns inside an expression of a function
+  function automatic longint time_ps();
+    realtime now_ns;
+    now_ns = $realtime;
+    return longint'(now_ns * 1000.0);
+  endfunction
+
+  // First clk edge strictly after a time, from a known edge and the period
+  function automatic longint edge_after(longint at_ps, longint known_ps, longint period_ps);
+    return known_ps + ((at_ps - known_ps) / period_ps + 1) * period_ps;
+  endfunction
+
+  // Reads of a clk-domain register across a fall of rst_n alone
+  // The bench predicts both clk-side edges from the pins. The slave registers
+  // the request at the pclk edge that ends the setup phase, and the register
+  // file acts on it at the third clk edge after that edge (two synchronizer
+  // stages, then the acknowledge). A fall of rst_n reaches the register file at
+  // the fourth clk edge after the fall (two synchronizer stages and the
+  // register file's own reset register). A read acted on before that edge must
+  // return its value from before the reset, and any other read must fail.
+  task automatic test_reset_crossing();
+    longint period_ps;
+    longint pclk_ps;
+    longint known_ps;
+    longint setup_ps;
+    longint act_ps;
+    longint offset_ps;
+    longint fall_ps;
+    longint reset_ps;
+    longint taken_ps;
+    longint end_ps;
+    longint latest_ps = -1;
+    longint latest_offset_ps = 0;
+    longint bound_ps;
+    logic [31:0] value;
+    logic [31:0] data;
+    bit error;
+    bit aborted;
+    bit acted;
+    int points = 0;
+    int kept = 0;
+    int refused = 0;
+    int wrong = 0;
+    int late = 0;
+    power_up();
+
+    // Measure the clk period from two edges
+    @(posedge clk);
+    known_ps = time_ps();
+    @(posedge clk);
+    period_ps = time_ps() - known_ps;
+    known_ps = time_ps();
+    pclk_ps = longint'(pclk_period_ns * 1000.0);
+    bound_ps = 3 * period_ps + 4 * pclk_ps;
+    $display("reset_crossing: clk period %0d ps, pclk period %0d ps", period_ps, pclk_ps);
+
+    // Step the fall by half a clk cycle, from 4.75 clk cycles before the act to
+    // 3 pclk cycles and 1 clk cycle after it
+    offset_ps = -5 * period_ps + period_ps / 4;
+    while (offset_ps <= 3 * pclk_ps + period_ps) begin
+      value = {24'd0, 8'(points * 37 + 1)};
+      if (value[7:0] == 8'hff) value = 32'h5a;
+      apb_write(REG_BAR_MASK, value);
+      fork
+        apb_access(1'b0, REG_BAR_MASK, '0, data, error, aborted);
+        begin
+          @(posedge pclk);
+          setup_ps = time_ps();
+          act_ps = edge_after(setup_ps + pclk_ps, known_ps, period_ps) + 2 * period_ps;
+          fall_ps = act_ps + offset_ps;
+          #((fall_ps - setup_ps) / 1000.0);
+          assert_core_reset();
+          fall_ps = time_ps();
+        end
+      join
+      reset_ps = edge_after(fall_ps, known_ps, period_ps) + 3 * period_ps;
+      end_ps = longint'(apb_end_ns * 1000.0);
+      taken_ps = end_ps - pclk_ps;
+      acted = act_ps < reset_ps;
+      if (aborted) fail("reset_crossing: the read was dropped");
+
+      // Judge the outcome against the edge order
+      if (acted && (error || data !== value)) begin
+        fail($sformatf("reset_crossing: BAR_MASK read acted at %0.3f ns, before rst_n reached the clk side at %0.3f ns, returned %h err %b, expected %h", act_ps / 1000.0,
+                       reset_ps / 1000.0, data, error, value));
+        wrong++;
+      end else if (!acted && (!error || data !== '0)) begin
+        fail($sformatf("reset_crossing: BAR_MASK read with rst_n at the clk side from %0.3f ns, before the act at %0.3f ns, returned %h err %b, expected pslverr", reset_ps / 1000.0,
+                       act_ps / 1000.0, data, error));
+        wrong++;
+      end
+      if (!error && end_ps - fall_ps > latest_ps) begin
+        latest_ps = end_ps - fall_ps;
+        latest_offset_ps = offset_ps;
+      end
+      if (!error && end_ps - fall_ps > bound_ps) late++;
+      if (error) refused++;
+      else kept++;
+      $display("reset_crossing: fall %7.3f ns from the act (%6.2f clk): reset edge %8.3f ns, taken %8.3f ns (%8.3f), %s, %h, ended %7.3f ns after the fall",
+               offset_ps / 1000.0, real'(offset_ps) / real'(period_ps), reset_ps / 1000.0, taken_ps / 1000.0,
+               (reset_ps - taken_ps) / 1000.0, error ? "pslverr" : "value  ", data, (end_ps - fall_ps) / 1000.0);
+      points++;
+
+      // Hold the reset for at least 8 cycles, then let both sides leave it
+      while (cycle < core_reset_fall + 8) @(posedge clk);
+      release_core_reset();
+      repeat (2) @(posedge pclk);
+      offset_ps += period_ps / 2;
+    end
+    if (late > 0) begin
+      fail($sformatf("reset_crossing: %0d reads ended without error more than 3 clk and 4 pclk cycles (%0.3f ns) after rst_n fell",
+                     late, bound_ps / 1000.0));
+    end
+    if (kept == 0 || refused == 0) fail("reset_crossing: the sweep did not reach both outcomes");
+    $display("reset_crossing: %0d reads, %0d returned their value, %0d failed with pslverr, %0d judged wrong", points, kept,
+             refused, wrong);
+    $display("reset_crossing: latest read without error ended %0.3f ns after rst_n fell (%0.2f pclk, %0.2f clk cycles), with the fall %0.3f ns from the act",
+             latest_ps / 1000.0, real'(latest_ps) / real'(pclk_ps), real'(latest_ps) / real'(period_ps),
+             latest_offset_ps / 1000.0);
+
+    // Check the settings and a barrier after the last pulse
+    apb_check_settings();
+    barrier_all();
+    apb_check(REG_BAR_COUNT, 32'h1);
+  endtask
+
   // BIST during traffic and during an open write burst
   task automatic test_bist();
     logic [31:0] data;
@@ -1832,6 +1991,94 @@ module cms_tb;
     return window_address(15'(way * 32'h4000 + set * 32));
   endfunction
 
+  // A miss on core 6 looked up one cycle before, in or one cycle after the
+  // cycle in which a broadcast invalidation of every line is applied. Core 5
+  // streams hits on a held line as the probe of that cycle. A calibrating
+  // round loads nothing on core 6 and measures the cycle of application from
+  // the reference: the BARRIER's acceptance, or two cycles after the pclk edge
+  // at which the APB slave takes the write.
+  bit invalidation_write_done = 1'b0;
+
+  task automatic miss_at_invalidation(int source, int offset, bit calibrate, int line, inout int delay);
+    string names [3] = '{"barrier release", "FLUSH_CMD region flush", "WINDOW invalidate-all"};
+    logic [31:0] held;
+    logic [31:0] missed;
+    longint reference;
+    longint lookup;
+    longint applied;
+    int latency;
+    held = window_address(15'h3800);
+    missed = window_address(15'(32'h2000 + line * 32));
+
+    // Hold the probe line in core 5, then stream loads of it
+    push_op(5, LOAD, held);
+    wait_cores();
+    apply_probe_core = 5;
+    apply_probe_miss = -1;
+    for (int i = 0; i < 48; i++) begin
+      push_op(5, LOAD, held);
+    end
+
+    // Start the invalidation and place the miss
+    if (source == 0) begin
+      push_op(0, BARRIER, '0);
+      reference = cycle + 2;
+      if (!calibrate) push_op(6, LOAD, missed, '0, 8'h00, delay - 1 + offset);
+    end else begin
+      invalidation_write_done = 1'b0;
+      fork
+        begin
+          if (source == 1) apb_write(REG_FLUSH_CMD, 32'h1);
+          else apb_write(REG_WINDOW, {15'd0, model.window_base});
+          invalidation_write_done = 1'b1;
+        end
+      join_none
+      @(posedge pclk);
+      @(posedge pclk);
+      reference = cycle + 2;
+      if (!calibrate) push_op(6, LOAD, missed, '0, 8'h00, delay - 1 + offset);
+      wait (invalidation_write_done);
+      if (source == 1) apb_wait_flush_done();
+    end
+    wait_cores();
+    applied = apply_probe_miss;
+    apply_probe_core = -1;
+    if (applied < 0) begin
+      fail($sformatf("flush: the probe on core 5 saw no miss from the %s", names[source]));
+      return;
+    end
+    if (source == 0 && applied != model.release_first_answer - 1) begin
+      fail($sformatf("flush: the release was applied in cycle %0d by the probe, and answered in cycle %0d", applied,
+                     model.release_first_answer));
+    end
+    if (calibrate) begin
+      delay = int'(applied - reference);
+      $display("flush: %s applied %0d cycles after its reference", names[source], delay);
+      if (delay < 2) fail($sformatf("flush: %s applied too early to place a miss before it", names[source]));
+      return;
+    end
+
+    // Check that the lookup fell where it was placed
+    lookup = last_load_accept[6] + 1;
+    latency = int'(last_load_response[6] - last_load_accept[6]);
+    if (lookup - applied != offset) begin
+      fail($sformatf("flush: core 6 looked up line %h in cycle %0d, %0d from the %s applied in cycle %0d, expected %0d",
+                     missed, lookup, lookup - applied, names[source], applied, offset));
+    end
+    if (latency == 3) fail($sformatf("flush: core 6 LOAD %h hit on a line that it had not loaded", missed));
+
+    // Load another word of the line; it must miss unless the lookup came after the clear
+    push_op(6, LOAD, missed + 32'h8, '0, 8'h00, 0, offset > 0 ? EXPECT_HIT : EXPECT_MISS);
+    wait_cores();
+    latency = int'(last_load_response[6] - last_load_accept[6]);
+    $display("flush: core 6 miss looked up in cycle %0d, %0d from the %s, next load of the line latency %0d", lookup,
+             offset, names[source], latency);
+    if (offset <= 0 && latency == 3) begin
+      fail($sformatf("flush: core 6 LOAD %h hit after a miss looked up %0d cycles from the %s", missed + 32'h8, offset,
+                     names[source]));
+    end
+  endtask
+
   task automatic test_flush();
     logic [31:0] lines [16];
     logic [31:0] flipped [8];
@@ -1842,6 +2089,7 @@ module cms_tb;
     longint answered;
     longint released;
     int expect_hit;
+    int apply_delay = 0;
     logic [31:0] bases [5] = '{32'h0800, 32'h08bf, 32'h0, 32'h20, 32'h1800};
     logic [31:0] masks [5] = '{32'hffff_ff00, 32'hffff_ffe0, 32'h0, 32'h20, 32'hffff_f800};
     power_up();
@@ -1899,6 +2147,21 @@ module cms_tb;
       end
       wait_cores();
     end
+
+    // Misses looked up in the cycle in which a broadcast invalidation is applied
+    $display("flush: misses looked up as a broadcast invalidation is applied");
+    apb_write(REG_BAR_MASK, 32'h01);
+    apb_write(REG_BAR_BASE, 32'h0);
+    apb_write(REG_BAR_RMASK, 32'h0);
+    apb_write(REG_FLUSH_BASE, 32'h0);
+    apb_write(REG_FLUSH_MASK, 32'h0);
+    for (int source = 0; source < 3; source++) begin
+      miss_at_invalidation(source, 0, 1'b1, 0, apply_delay);
+      for (int offset = -1; offset <= 1; offset++) begin
+        miss_at_invalidation(source, offset, 1'b0, source * 3 + offset + 1, apply_delay);
+      end
+    end
+    apb_write(REG_BAR_MASK, 32'hff);
 
     // Refill in flight against a release that invalidates its line, on every
     // tile in turn, in a window whose base sets high address bits
@@ -2746,12 +3009,13 @@ module cms_tb;
     if ($value$plusargs("period_ns=%f", period_ns)) begin
       clk_half_ns = period_ns / 2.0;
     end
+    void'($value$plusargs("pclk_period_ns=%f", pclk_period_ns));
     void'($value$plusargs("test=%s", test_name));
     seed = 1;
     void'($value$plusargs("seed=%d", seed));
     random_state = random_state ^ (64'(seed) * 64'h2545_f491_4f6c_dd1d);
     void'(random32());
-    $display("test %s, seed %0d, clk period %0.3f ns", test_name, seed, period_ns);
+    $display("test %s, seed %0d, clk period %0.3f ns, pclk period %0.3f ns", test_name, seed, period_ns, pclk_period_ns);
 
     // Hold the design's assertions off until the power-up reset has acted
     $assertoff;
@@ -2760,6 +3024,7 @@ module cms_tb;
       "barrier": test_barrier();
       "reset_core": test_reset_core();
       "reset_apb": test_reset_apb();
+      "reset_crossing": test_reset_crossing();
       "bist": test_bist();
       "bist_fault": test_bist_fault();
       "flush": test_flush();
