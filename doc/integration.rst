@@ -264,8 +264,8 @@ then answers as follows (:doc:`interface`, Core port and DMA port, where the exa
    * - a core's load that hits or a store
      - exactly 3 cycles after acceptance, one a cycle
    * - a core's load that misses
-     - first word 14 cycles after acceptance, one more for each later word of the line; the tile's round trip to a
-       bank is 10 cycles
+     - 14 cycles after acceptance for word 0 of the line, one more for each later word (14 + ``addr[4:3]``); the
+       tile's round trip to a bank is 10 cycles
    * - a DMA read with ``axi_rready`` high
      - first beat 14 cycles after the AR is accepted, then one beat a cycle (1.0 beat a cycle over 256 beats in the
        bench's ``test=dma_burst``)
@@ -285,8 +285,9 @@ that means the following.
 * Reset the APB master with ``presetn``. An access in flight is dropped.
 * The two resets may be asserted and released in either order. Every setting (``WINDOW``, ``BAR_MASK`` and the rest) lives
   in the ``clk`` domain and returns to its reset value with ``rst_n``, so program the settings after ``rst_n`` has been
-  released. An APB access to a ``clk``-domain register before then ends with ``apb_pslverr`` and has no effect, so retry
-  until it completes without it. ``ID`` answers as soon as the ``pclk`` side is out of reset.
+  released. An APB access to a ``clk``-domain register before then ends with ``apb_pslverr`` and has no effect, unless
+  ``rst_n`` rises within 3 ``pclk`` cycles of its setup phase (it may then wait and complete as usual), so retry until it
+  completes without it. ``ID`` answers as soon as the ``pclk`` side is out of reset.
 * The core ports raise ``coreK_req_ready`` within 6 ``clk`` cycles after ``rst_n`` rises. With ``WINDOW`` at its reset
   value of 0, the cluster memory answers at addresses 0 to 0x7FFF until software moves it.
 
@@ -318,8 +319,8 @@ Software runs the March C- test of all 24 macros over APB. The registers are spe
 Memory BIST.
 
 #. Write 1 to ``BIST_CMD`` (offset 0x024). The write ends with ``apb_pslverr`` if a run is already busy.
-#. Poll ``BIST_STATUS`` (offset 0x028) until bit 0 (busy) is 0 and bit 1 (done) is 1. A run takes about 2,600 ``clk``
-   cycles once the ports are quiet, about 2.9 us.
+#. Poll ``BIST_STATUS`` (offset 0x028) until bit 0 (busy) is 0 and bit 1 (done) is 1. On an idle cluster a run keeps
+   the core ports closed for 2,581 ``clk`` cycles, about 2.9 us.
 #. Read bit 2 (fail). If it is set, ``BIST_FAIL`` (offset 0x02C) names the failing macros: bit K is the L1 data macro of
    tile K, and bit 8 + 2B + M is macro M of bank B.
 

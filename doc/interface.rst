@@ -98,8 +98,9 @@ Clocks and resets
 
 Every register of the ``clk`` domain is reset by ``rst_n`` and every register of the ``pclk`` domain by ``presetn``. Each
 reset is taken through two flip-flops of its own clock before it reaches any register, for both edges, so the clock must
-run while the reset is asserted. Hold ``rst_n`` low for at least 4 ``clk`` cycles and ``presetn`` for at least 4 ``pclk``
-cycles. Within 3 cycles of its clock after a reset pin falls, every port of that domain stops accepting transfers and
+run while the reset is asserted. Both clocks must run at all times, outside reset too. Hold ``rst_n`` low for at least 4
+``clk`` cycles and ``presetn`` for at least 4 ``pclk`` cycles. In what follows, the cycle in which a reset pin falls counts
+as the first. Within 3 cycles of its clock after a reset pin falls, every port of that domain stops accepting transfers and
 gives no further responses, and it accepts none until the domain has left reset. From the fourth cycle on, no ready
 signal of the domain (``coreK_req_ready``, ``axi_awready``, ``axi_wready``, ``axi_arready``, ``apb_pready``) and no
 response (``coreK_rsp_valid``, ``axi_bvalid``, ``axi_rvalid``) is high. A transfer accepted in the first 3 cycles is
@@ -117,8 +118,14 @@ A reset of ``rst_n`` alone does the following.
   lost. The cluster memory keeps its contents, except that a write in flight in the crossbar may or may not be done.
 * Every core request and AXI transaction in progress is abandoned without a response. The cores and the DMA engine must be
   reset with the cluster.
-* An APB access to a ``clk``-domain register that is in progress, or that starts while ``rst_n`` is low, ends with
-  ``apb_pslverr`` and has no effect. A register of the ``pclk`` domain (``ID``) still answers normally.
+* An APB access to a ``clk``-domain register that is in progress when ``rst_n`` falls ends with ``apb_pslverr`` and has
+  no effect, unless its ``clk``-domain part was done before the reset reached that domain. It then completes as usual: a
+  read returns the value from before the reset, and a write acted before the reset, which then returns the register to
+  its reset value. Such an access ends at most 3 ``clk`` cycles and 4 ``pclk`` cycles after ``rst_n`` falls.
+* An APB access to a ``clk``-domain register that starts while ``rst_n`` is low ends with ``apb_pslverr`` and has no
+  effect, unless ``rst_n`` rises within 3 ``pclk`` cycles of its setup phase. It may then instead wait until the domain
+  has left reset and complete as usual.
+* A register of the ``pclk`` domain (``ID``) still answers normally.
 
 A reset of ``presetn`` alone does the following.
 
@@ -156,8 +163,8 @@ applied in this core's tile.
      - exactly 3 cycles
    * - LOAD, miss
      - data, ``rsp_err`` 0
-     - the refill's latency: without contention, 14 cycles for the first word of the line and one more for each later
-       word
+     - the refill's latency: without contention, 14 cycles for word 0 of the line and one more for each later word, so
+       14 + ``addr[4:3]`` cycles
    * - STORE
      - data 0, ``rsp_err`` 0
      - exactly 3 cycles
@@ -166,7 +173,7 @@ applied in this core's tile.
      - exactly 3 cycles; nothing reaches a bank
    * - FLUSH
      - data 0, ``rsp_err`` 0
-     - at least 3 cycles, once applied
+     - 3 cycles, one more for each broadcast invalidation that reaches the tile while the FLUSH waits in its lookup
    * - BARRIER
      - data 0, ``rsp_err`` 0
      - once the barrier is released and its invalidation is applied
@@ -199,7 +206,7 @@ L1 cache
 Each core has a 2 KB two-way set-associative write-through L1 cache with 32-byte lines (32 sets, set index ``addr[9:5]``,
 tag ``addr[31:10]``). Replacement within a set is by a one-bit pointer that alternates between the ways on each refill of
 that set. A load that misses reads the whole line from the banks (four 64-bit reads) and then places it in the L1. A store
-never allocates, is written through to the bank, and invalidates the line if it hits, because the L1 data memory has no write
+never allocates, is written through to the bank, and invalidates the line if it hits (unless its ``be`` is 0), because the L1 data memory has no write
 mask. A later load from the same core therefore never returns data older than that core's own last store to the word.
 
 The L1 caches are not coherent with each other or with the DMA port. Data written by another core or by DMA becomes visible
@@ -208,7 +215,8 @@ region flush, or by a write of the window base.
 
 A store from one core to one word reaches the bank after every earlier store from that core to the same word. Stores to
 different words may reach the banks in another order, because the write buffer merges a store into a waiting entry for the
-same word. A store with ``be`` of 0 is answered and changes nothing.
+same word. A store with ``be`` of 0 is answered and changes nothing: it reaches no bank, and a line that it hits stays
+valid.
 
 FLUSH
 ~~~~~
@@ -226,8 +234,9 @@ A BARRIER tells the barrier unit that the core has arrived. The tile drives its 
 closes its port. The unit releases the barrier when every tile in the participation mask (register ``BAR_MASK``) has arrived
 and is drained, meaning that its write buffer is empty and every store it has sent has been acknowledged by a bank. The
 release is broadcast to all eight tiles together with the region of ``BAR_BASE`` and ``BAR_RMASK``, and every tile
-invalidates the matching lines. Each tile that had arrived then answers its BARRIER. A core whose tile is outside the mask
-may also send BARRIER, and is answered at the next release.
+invalidates the matching lines. A BARRIER arrives in its lookup, after any miss ahead of it has been refilled, and is
+answered at the first release after its arrival, whether its tile is in the mask or not. A core whose tile is outside
+the mask may also send BARRIER.
 
 A ``BAR_MASK`` of 0 disables the barrier. No release is made, so the broadcast path stays free for APB region flushes and
 for the invalidate-all after a ``WINDOW`` write or a BIST run, and ``BAR_COUNT`` does not change. A BARRIER sent while the
@@ -330,7 +339,8 @@ error cases in the table, completes with ``apb_pslverr`` high and has no effect 
      - ``WINDOW``
      - RW
      - 0
-     - bits 16 to 0: window base (address bits 31 to 15). A write also applies an invalidate-all in every L1.
+     - bits 16 to 0: window base (address bits 31 to 15). A write also applies an invalidate-all in every L1, applied by
+       the time the write completes.
    * - 0x008
      - ``BAR_MASK``
      - RW
@@ -362,11 +372,11 @@ error cases in the table, completes with ``apb_pslverr`` high and has no effect 
      - WO
      - 
      - writing bit 0 as 1 starts a region flush of every L1 with ``FLUSH_BASE`` and ``FLUSH_MASK``. It fails if a flush is
-       still waiting. Reads return 0.
+       still waiting. Writing bit 0 as 0 does nothing and completes without ``apb_pslverr``. Reads return 0.
    * - 0x020
      - ``STATUS``
      - RO
-     - 0
+     - 0x00FF0000
      - bit 0: barrier pending (some tile in ``BAR_MASK`` has arrived in the current phase, shown one cycle after the
        arrival reaches the barrier unit); bit 1: region flush waiting;
        bit 2: BIST busy; bit 3: barrier phase; bits 15 to 8: tiles arrived in the current phase, in the mask or not;
@@ -375,7 +385,8 @@ error cases in the table, completes with ``apb_pslverr`` high and has no effect 
      - ``BIST_CMD``
      - WO
      - 
-     - writing bit 0 as 1 starts a BIST run. It fails while a run is busy. Reads return 0.
+     - writing bit 0 as 1 starts a BIST run. It fails while a run is busy. Writing bit 0 as 0 does nothing and completes
+       without ``apb_pslverr``. Reads return 0.
    * - 0x028
      - ``BIST_STATUS``
      - RO
@@ -393,11 +404,12 @@ error cases in the table, completes with ``apb_pslverr`` high and has no effect 
      - 0
      - bits 15 to 0: barrier releases since the ``clk`` domain left reset
 
-A write to a read-only register fails. A command register (``FLUSH_CMD``, ``BIST_CMD``) either acts exactly once or is
-answered with ``apb_pslverr``.
+A write to a read-only register fails. Bits that the table does not name read 0 and ignore writes. A write of 1 to bit
+0 of a command register (``FLUSH_CMD``, ``BIST_CMD``) either acts exactly once or is answered with ``apb_pslverr``.
 
 A region flush from ``FLUSH_CMD`` and the invalidate-all after a ``WINDOW`` write or a BIST run are broadcast to all
-tiles on the same path as a barrier release. A release goes ahead of a waiting flush. ``STATUS`` bit 1 falls once the
+tiles on the same path as a barrier release. A release goes ahead of a waiting flush. A flush waits at most one cycle
+behind a release and uses the ``FLUSH_BASE`` and ``FLUSH_MASK`` of its command. ``STATUS`` bit 1 falls once the
 flush has been broadcast; it has then been applied in every tile within 2 further cycles.
 
 Memory BIST
@@ -415,7 +427,7 @@ Writing ``BIST_CMD`` starts a March C- test of all 24 SRAM macros in parallel. T
 #. The collars are switched back, an invalidate-all is applied in every L1, and the ports reopen.
 
 After a run every word of the cluster memory reads 0 and every L1 line is invalid. ``BIST_STATUS`` and ``BIST_FAIL`` hold the
-result until the next start. A run takes about 2,600 ``clk`` cycles after the ports are quiet.
+result until the next start. On an idle cluster a run keeps the core ports closed for 2,581 ``clk`` cycles.
 
 Where requests meet
 -------------------
@@ -459,7 +471,8 @@ Where requests meet
      - each request is checked against the window in force when it reaches its tile's lookup or the DMA port's address
        decode; the order between the write and requests in flight is free; the invalidate-all follows
    * - an APB access to a ``clk``-domain register while ``rst_n`` is low
-     - ``apb_pslverr``, no effect
+     - ``apb_pslverr``, no effect, unless its ``clk``-domain part was done before the reset reached that domain or
+       ``rst_n`` rises within 3 ``pclk`` cycles of its setup phase (see `Clocks and resets`_)
 
 Scan
 ----

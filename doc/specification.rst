@@ -89,7 +89,9 @@ Clocking and reset
 ``clk`` clocks everything but the APB access path, which runs on ``pclk``. The two clocks are asynchronous. The only
 crossings are the APB request and acknowledge handshake with its held address, data and read data, and the ``clk``
 domain's reset state seen from the ``pclk`` side. Each crossing control bit goes through a two-flop synchronizer
-(``cms_sync``), and the held data is stable while the synchronized control qualifies it.
+(``cms_sync``), and the held data is stable while the synchronized control qualifies it. The read data and error of an
+access stay held in the ``clk`` domain from its acknowledge until the ``pclk`` side has taken them and dropped its
+request, also when ``rst_n`` alone falls in between.
 
 Each domain has one reset. ``rst_n`` and ``presetn`` are each synchronized by two flops without asynchronous clear
 (``cms_reset_sync``), so both the assertion and the release are timed. An asynchronous assertion would reach the

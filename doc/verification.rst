@@ -42,8 +42,8 @@ Runs
 ----
 
 Each run is one set of plusargs, named as sign-off names it. Every run ends with ``BENCH PASS`` or ``BENCH FAIL``, stops
-after 40 errors, and has a watchdog of 60 us of simulated time and of 5,000 cycles for any unanswered request. All ten
-runs take about 10 s of wall time together in Verilator.
+after 40 errors, and has a watchdog of 60 us of simulated time and of 5,000 cycles for any unanswered request. The
+``pclk`` period is 10 ns unless ``+pclk_period_ns`` sets another.
 
 .. list-table::
    :header-rows: 1
@@ -69,6 +69,14 @@ runs take about 10 s of wall time together in Verilator.
        ports open (all in one cycle, within 6 cycles). Settings read back as their reset values, and the memory is kept.
        A last ``rst_n`` pulse is followed by an APB read of ``WINDOW`` from the first ``pclk`` cycle after the rise, which
        must complete without ``apb_pslverr``.
+   * - ``test=reset_crossing``
+     - Reads of ``BAR_MASK`` with ``rst_n`` alone falling at 66 offsets from the ``clk``-side act of the read, from 4.75
+       ``clk`` cycles before it to 3 ``pclk`` cycles and 1 ``clk`` cycle after it, in steps of half a ``clk`` cycle. The
+       bench predicts from the pins the edge at which the register file acts and the edge at which the reset reaches it.
+       A read acted on before the reset must return its value without ``apb_pslverr``, every other read must end with
+       ``apb_pslverr`` and 0, and no read may end without error more than 3 ``clk`` and 4 ``pclk`` cycles after the fall.
+       Prints the latest such end. The register file asserts that its held response is not reloaded while the
+       acknowledge and the synchronized request are high.
    * - ``test=reset_apb``
      - ``presetn`` alone during a read, a write, a ``FLUSH_CMD`` write and while idle, with core and DMA traffic running.
        An APB transfer starts in the first ``pclk`` cycle after each rise and must complete. Core traffic must go on, the
@@ -86,7 +94,10 @@ runs take about 10 s of wall time together in Verilator.
        bits take part, at least one refill in flight at the release on every tile), the region compare bit by bit (both
        ways of every set cached, then FLUSHes of addresses one bit away from cached lines, which must leave those lines
        valid), APB and local flushes of every line with a base of all ones, ``WINDOW`` writes with out-of-window errors
-       from cores and DMA, and an APB region flush.
+       from cores and DMA, and an APB region flush. A miss of core 6 is looked up one cycle before, in and one cycle after
+       the cycle in which a barrier release, a ``FLUSH_CMD`` region flush and a ``WINDOW`` invalidate-all of every line
+       are applied, that cycle measured by a stream of load hits on core 5, and the next load of the line must miss
+       unless the lookup came after the clear.
    * - ``test=dma``
      - INCR and WRAP bursts of every size and length class, unaligned starts, 256-beat bursts with ``axi_rready`` held
        low for long stretches, FIXED, oversized and out-of-window bursts (SLVERR), mixed reads and writes (some with the
@@ -144,7 +155,7 @@ The figures come from ``signoff run signoff/cobar_cms.toml --only lock,design,be
    * - ``dma_read_first_beat_cycles`` (largest)
      - 14
      - exactly 14
-   * - ``load_miss_cycles`` (first word of the line)
+   * - ``load_miss_cycles`` (word 0 of the line)
      - 14
      - exactly 14
 
@@ -158,8 +169,8 @@ cycle, and the same throughput and release figures, with the virus window at 675
 Bad-input runs
 ~~~~~~~~~~~~~~
 
-``make bench-bad`` runs ``test=dma_burst`` on two patched copies of the RTL and passes only when each run fails with the
-error that its patch must cause. ``scripts/bench_patched.sh`` applies the patch to a copy of ``rtl/``, builds the bench in
+``make bench-bad`` runs the bench on five patched copies of the RTL and passes only when each run fails with the error
+that its patch must cause. ``scripts/bench_patched.sh`` applies the patch to a copy of ``rtl/``, builds the bench in
 Verilator at -O0 and judges the run as sign-off does. Each case takes about 2 minutes, almost all of it the build, and CI
 runs the target.
 
@@ -176,6 +187,16 @@ runs the target.
    * - ``bench_xbar_tracking_short.patch``
      - the crossbar's read-data register tracked as a bank latency of 3, so a read returns the previous read of its bank
      - wrong data on a load miss
+   * - ``bench_regs_response_reset.patch``
+     - the register file as it was before its response was held across a reset of ``rst_n`` alone
+     - ``test=reset_crossing``: a read acted on before the reset ends with ``apb_pslverr`` (41 of the first 45 points)
+   * - ``bench_regs_response_gate.patch``
+     - only the response gate of that register file, opened by every reset cycle
+     - ``test=reset_crossing``: the register file's assertion fails at the first pulse
+   * - ``bench_refill_mark_at_miss.patch``
+     - the refill as it was before a miss in the cycle of a broadcast invalidation was marked
+     - ``test=flush``: the next load of the line hits after a miss looked up in that cycle, for each of the three
+       sources
 
 Protocol-model counterexamples
 ------------------------------
@@ -248,7 +269,7 @@ Design review findings
      - ``test=workload`` store and contention phases; ``test=cases`` (three tiles on bank 0, release after slow stores)
    * - 2
      - each reset alone
-     - ``test=reset_core``, ``test=reset_apb``
+     - ``test=reset_core``, ``test=reset_apb``, ``test=reset_crossing``
    * - 3
      - BIST start during traffic
      - ``test=bist``

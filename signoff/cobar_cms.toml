@@ -91,7 +91,7 @@ reason = "scan inputs are defined only while scan_en is high; with scan_en low i
 scheme = "qualified"
 from = ["u_regs.err_q", "u_regs.rdata_q"]
 to = ["u_apb.prdata_q", "u_apb.slverr_q"]
-reason = "read data and error are held in the clk domain until the synchronized acknowledge loads them on the pclk side"
+reason = "read data and error are held in the clk domain from the acknowledge until the pclk side has loaded them on the synchronized acknowledge and dropped its request, also while the clk domain is in reset"
 
 [[crossing]]
 scheme = "qualified"
