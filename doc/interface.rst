@@ -452,7 +452,9 @@ Where requests meet
      - the broadcast is applied first and the FLUSH one cycle later; the FLUSH is answered after its own invalidation
    * - a refill in flight and a matching invalidation
      - the refill answers its load with the data read, but the line is not left valid; if the refill would set the line
-       valid in the cycle in which the invalidation is applied, the invalidation wins
+       valid in the cycle in which the invalidation is applied, the invalidation wins. A refill is in flight from its
+       miss on, so a load that misses in its lookup in the cycle in which the invalidation is applied is refilled and
+       answered, and its line is left invalid
    * - a barrier release and a waiting APB flush
      - the release is broadcast first and the flush in a later cycle
    * - a ``BAR_MASK`` write and a pending barrier
