@@ -49,7 +49,8 @@ Review of the plan
    * - 5
      - Gated flops miss the synchronous reset, keep X or scan data, and the tile never reports drained.
      - medium
-     - Every clock-gate enable is forced on while its domain's reset is asserted.
+     - Every clock-gate enable is forced on while its domain's reset is asserted, except that of the held APB response,
+       which opens in reset only while no response is outstanding.
      - four-state reset simulation (``make xcheck``), which fails on an APB read-data gate left shut in reset
        (``make xcheck-bad``); ``test=reset_core``
    * - 6

@@ -278,7 +278,9 @@ Resets
 
 Each clock domain has one reset, asserted asynchronously at the pin and released through a two-flop synchronizer. Keep
 both clocks running while a reset is asserted, and hold ``rst_n`` for at least 4 ``clk`` cycles and ``presetn`` for at
-least 4 ``pclk`` cycles. What each reset does alone is specified in :doc:`interface`, Clocks and resets. For the chip,
+least 4 ``pclk`` cycles. At power-up, keep ``rst_n`` low until ``presetn`` has been low for 4 ``pclk`` cycles, since
+until then the ``pclk`` side holds random values that could reach the ``clk`` domain as a request. What each reset does
+alone is specified in :doc:`interface`, Clocks and resets. For the chip,
 that means the following.
 
 * Reset the cores and the DMA engine with ``rst_n``. Their requests in flight are abandoned without a response.

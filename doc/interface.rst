@@ -96,11 +96,14 @@ south edge.
 Clocks and resets
 -----------------
 
-Every register of the ``clk`` domain is reset by ``rst_n`` and every register of the ``pclk`` domain by ``presetn``. Each
-reset is taken through two flip-flops of its own clock before it reaches any register, for both edges, so the clock must
-run while the reset is asserted. Both clocks must run at all times, outside reset too. Hold ``rst_n`` low for at least 4
-``clk`` cycles and ``presetn`` for at least 4 ``pclk`` cycles. In what follows, the cycle in which a reset pin falls counts
-as the first. Within 3 cycles of its clock after a reset pin falls, every port of that domain stops accepting transfers and
+Every register of the ``clk`` domain is reset by ``rst_n``, except that the result of an APB access acted on before the
+reset is kept until the ``pclk`` side has taken it, and every register of the ``pclk`` domain is reset by ``presetn``.
+Each reset is taken through two flip-flops of its own clock before it reaches any register, for both edges, so the clock
+must run while the reset is asserted. Both clocks must run at all times, outside reset too. Hold ``rst_n`` low for at
+least 4 ``clk`` cycles and ``presetn`` for at least 4 ``pclk`` cycles. At power-up, keep ``rst_n`` low until ``presetn``
+has been low for 4 ``pclk`` cycles, because the ``pclk`` side holds random values until its reset reaches it and could
+otherwise hand a request to the ``clk`` domain. In what follows, the cycle in which a reset pin falls counts as the
+first. Within 3 cycles of its clock after a reset pin falls, every port of that domain stops accepting transfers and
 gives no further responses, and it accepts none until the domain has left reset. From the fourth cycle on, no ready
 signal of the domain (``coreK_req_ready``, ``axi_awready``, ``axi_wready``, ``axi_arready``, ``apb_pready``) and no
 response (``coreK_rsp_valid``, ``axi_bvalid``, ``axi_rvalid``) is high. A transfer accepted in the first 3 cycles is
@@ -121,7 +124,9 @@ A reset of ``rst_n`` alone does the following.
 * An APB access to a ``clk``-domain register that is in progress when ``rst_n`` falls ends with ``apb_pslverr`` and has
   no effect, unless its ``clk``-domain part was done before the reset reached that domain. It then completes as usual: a
   read returns the value from before the reset, and a write acted before the reset, which then returns the register to
-  its reset value. Such an access ends at most 3 ``clk`` cycles and 4 ``pclk`` cycles after ``rst_n`` falls.
+  its reset value. Such an access ends at most 3 ``clk`` cycles and 4 ``pclk`` cycles after ``rst_n`` falls. A
+  ``FLUSH_CMD`` or ``BIST_CMD`` write that completes in this way has acted, and the reset abandons the flush or the BIST
+  run that it started.
 * An APB access to a ``clk``-domain register that starts while ``rst_n`` is low ends with ``apb_pslverr`` and has no
   effect, unless ``rst_n`` rises within 3 ``pclk`` cycles of its setup phase. It may then instead wait until the domain
   has left reset and complete as usual.

@@ -105,7 +105,10 @@ the reset of the entire domain. The core ready signals follow these copies alone
 leave from registers of the DMA port that take the synchronized reset, which keeps the reset tree off every path to an
 output port, so the ports close in the fourth cycle after ``rst_n`` falls. The tile's response register also takes the
 synchronized reset directly, so that no core response leaves in that cycle. Every clock-gate enable is forced on while
-its domain's reset is asserted, so gated registers are reset too.
+its domain's reset is asserted, so gated registers are reset too. The one exception is the gate of the register file's
+held APB response, which opens in reset only while no response is outstanding, so that an access acted on before the
+reset keeps its result until the ``pclk`` side has taken it. That register is loaded with an error and zero data in the
+first reset cycle with no response outstanding.
 
 Clock gates are ``ICGx2_ASAP7_75t_R`` cells behind the wrapper ``cms_clock_gate``, with the test enable on ``scan_en``.
 

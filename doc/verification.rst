@@ -75,8 +75,9 @@ after 40 errors, and has a watchdog of 60 us of simulated time and of 5,000 cycl
        bench predicts from the pins the edge at which the register file acts and the edge at which the reset reaches it.
        A read acted on before the reset must return its value without ``apb_pslverr``, every other read must end with
        ``apb_pslverr`` and 0, and no read may end without error more than 3 ``clk`` and 4 ``pclk`` cycles after the fall.
-       Prints the latest such end. The register file asserts that its held response is not reloaded while the
-       acknowledge and the synchronized request are high.
+       Prints the latest such end. The register file asserts that the gate of its held response stays shut while the
+       acknowledge and the synchronized request are high. That assertion restates the gate's condition, so it fails
+       only on a change of that condition, and the sweep at the pins is the test of the behaviour.
    * - ``test=reset_apb``
      - ``presetn`` alone during a read, a write, a ``FLUSH_CMD`` write and while idle, with core and DMA traffic running.
        An APB transfer starts in the first ``pclk`` cycle after each rise and must complete. Core traffic must go on, the
