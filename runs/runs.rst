@@ -1042,6 +1042,19 @@ One row for each run of the flow that decided something, failed ones included. S
      - 0
      - 10,082 (sign-off)
      - :doc:`release`
+   * - repair-1
+     - both
+     - ``make signoff`` at commit ``c40f3b7`` on the repaired RTL (refill mark in the miss cycle, held APB response
+       across a reset of ``rst_n``): tile ``--release`` SIGNOFF PASS, 28 checks; top ``--release`` SIGNOFF FAIL on
+       the record item alone (excepted endpoints 1,786 against 1,788); own scripts: flat timing (-9.5 ps) and tile
+       routing (6,536 shapes) fail as listed
+     - +7.3
+     - 0
+     - +3.6 (FF)
+     - 0
+     - 0
+     - 10,096 (sign-off)
+     - :doc:`repair`
 
 RTL freeze
 ----------
