@@ -32,7 +32,7 @@ cobar_cms,bench_virus_start_ns,6826.01
 cobar_cms,cell_area_um2,10081.8
 cobar_cms,core_area_um2,139912
 cobar_cms,die_area_um2,141554
-cobar_cms,excepted_endpoints,1788
+cobar_cms,excepted_endpoints,1786
 cobar_cms,exceptions,22
 cobar_cms,hold_slack_ns,0.001005
 cobar_cms,max_delays_ns,11.111
