@@ -168,3 +168,20 @@ moved 26 cells to LVT for setup and 2 for hold (after it at SS: setup +7.3 ps, h
 
 The pictures are the routed tile and the routed cluster of this run, from their GDS: M3 blue, M4 green, M5 orange, M6
 red.
+
+The top signed off again
+------------------------
+
+``signoff run signoff/cobar_cms.toml --only exceptions --record -j 3`` on the same layout (18:02 to 18:45 UTC)
+wrote ``exceptions=22 excepted_endpoints=1786 max_delays_ns=11.111`` to ``runs/signoff.csv`` (commit ``ea5b6af``).
+``signoff run signoff/cobar_cms.toml -j 12 --release --out build/signoff/cobar_cms_rerun`` then ran every check
+again on the same layout, from 18:14 to 19:25 UTC (4,280 s), and read the renewed record at its end:
+
+.. code-block:: text
+
+   PASS  record       24 of 24 items passed, 0 s
+   SIGNOFF PASS cobar_cms: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Its figures equal those above (setup +7.266 ps at SS, hold +3.588 ps at FF, 226.794 mW, IR 1.541% on VSS). The own
+scripts had run on the first run's outputs of the same layout. A ``make signoff`` from a clean checkout at the
+present commit was not run.
