@@ -6,12 +6,9 @@ the 24 SRAM macros and the top's own logic. You place it once per cluster, with 
 cores 4 to 7 its east edge, the DMA engine and the APB master on its south side, and your bump array over it. What is
 seen at the ports and in the registers is specified in :doc:`interface`, and this page cites it rather than repeat it.
 
-Both levels are signed off: the tile by tile-signoff-6 and its release run tile-signoff-7, the top by top-signoff-5
-(``SIGNOFF PASS``, the fourth build after its flavour swap, top-vt-3). Release 1.0 (tag ``v1.0``, commit ``24c6b32``)
-rebuilt the same layout of both levels with ``make signoff`` from a clean checkout, and both passed sign-off with
-``--release`` (release-1); the hand-off views of that build equal the earlier ones apart from the time stamps in
-the GDS and SPEF files, and so the manifests' hashes of them. Every figure below names the file or run that it
-was read from, and `Open items`_ lists what the project's own checks still find.
+The design is not signed off (README, Status). Each figure below names the run or file that it was read from:
+release-1 is the layout of the RTL before the repairs (tag ``v1.0``), repair-1 that of the present RTL, and the
+earlier runs named are layouts of the flow before them. `Open items`_ says where the open items are listed.
 
 Outline and pins
 ----------------
@@ -34,9 +31,9 @@ outline therefore follows the tile's size, and its figure is the ``SIZE`` line o
    * - floorplan of commit ``1ca2ddb`` with the tile of 18 entries (63.936 x 95.04 um)
      - 319.680 x 442.800
      - ``build/cobar_cms/reports/floorplan.log`` of that build
-   * - final build
-     - to come
-     - ``SIZE`` in ``cobar_cms.lef`` of the hand-off
+   * - repair-1, the layout of the present RTL
+     - 319.68 x 442.8
+     - ``SIZE`` in ``build/cobar_cms/views/cobar_cms.lef`` of that run
 
 Pins are placed by side and layer as the table shows. Pins on the west and east edges are on M4 and pins on the south
 edge on M5. The core port of tile K enters beside that tile, over the span of the tile's own ``core_`` pins, and clear of
@@ -133,7 +130,7 @@ feeds the grid at 10 points across each bump's footprint (two straps at five poi
 to ``build/cobar_cms/power_sources.toml``. The cluster's IR limit counts from the bump to the cells, so any drop in your
 package and bumps comes on top of it. It is 3% per rail at 1.25 times power-virus power, of which the top takes 2.0% and
 the tile 0.4% at the simulated virus power (:doc:`specification`, Power and IR). Sign-off counts every macro as accessed in every cycle, 112 mW in all, and the
-top's own logic power has not been measured yet (see `Open items`_).
+cluster's power at sign-off, which includes them, is in the README.
 
 Clocks and insertion delay
 --------------------------
@@ -154,16 +151,16 @@ moment. Drive the cluster's ``clk`` pin early by the cluster's insertion delay, 
      - read from
    * - ``cms_tile``
      - ``clk``
-     - 278.9
-     - 198.4
-     - 151.9
-     - ``build/cms_tile/reports/views_latency_*.rpt``, tile build of 18 entries (database sha256 ``6f76b26d``)
+     - 285.6
+     - 202.2
+     - 154.1
+     - ``build/cms_tile/reports/views_latency_*.rpt`` of repair-1
    * - ``cobar_cms``
      - ``clk``
-     - 724.1
-     - 523.9
-     - 407.5
-     - ``build/cobar_cms/reports/views_latency_*.rpt``, the fourth build after its flavour swap (top-vt-3, extracted)
+     - 726.5
+     - 525.7
+     - 408.3
+     - ``build/cobar_cms/reports/views_latency_*.rpt`` of repair-1 (extracted)
    * - ``cobar_cms``
      - ``pclk``
      - not measured
@@ -175,8 +172,8 @@ The tile's figure is what the top's clock tree balances to, and you need it only
 The tile's timing views assume that the top delivers ``clk`` to every tile with an edge of at most 90 ps at SS, 70 ps at
 TT and 65 ps at FF, and they carry 5% of the tile's latest register latency as clock variation, because
 ``write_timing_model`` leaves out derates. A slower edge needs more hold time at the tile's inputs than the views give.
-Run top-route-19 delivers at most 85.4, 67.8 and 60.5 ps, at ``u_tile7``. The top's
-figure comes from a route that is not clean yet, so expect it to move by a few ps on the final build.
+Run top-route-19, an earlier layout, delivered at most 85.4, 67.8 and 60.5 ps, at ``u_tile7``; the edge at the
+tiles' pins was not read on repair-1.
 
 Port budgets
 ------------
@@ -239,7 +236,7 @@ given. They are the locked limits in ``signoff/cobar_cms.limits.toml`` and are a
 
 The cores abut the cluster, so their 500 ps covers a core's clock-to-output and its short wire. The DMA engine sits
 across the cluster and gets 610 ps for the longer wire. Because the AXI inputs feed DMA registers and clock-gate
-enables directly, with no register stage at the port, they are the cluster's tightest inputs (see `Open items`_). If
+enables directly, with no register stage at the port, they are the cluster's tightest inputs (the flat-timing item of the README's open items). If
 your drivers are weaker or your loads heavier than in the table, time the cluster again from its netlist and SPEF with
 your own values.
 
@@ -329,7 +326,7 @@ Memory BIST.
 During the run the core ports and the AXI port accept no new requests. Afterwards every word of the cluster memory reads
 0 and every L1 line is invalid, so reload the memory before you use it. The fault runs force a fault into each macro's
 model in turn and show that ``BIST_FAIL`` names exactly that macro (:doc:`verification`, BIST fault runs). BIST has not
-been simulated on the top's final netlist (see `Open items`_).
+been simulated on repair-1's final netlist (README, open items).
 
 Scan
 ----
@@ -362,8 +359,8 @@ Chain numbering and the inversion of chains with an odd number of cells are spec
      - same
 
 The chains are stitched by location after placement, so their order comes from the final netlist. The scan shift
-simulation (``make check-scan-tile``, ``make check-scan-top``) shifts through every chain. It passed on an earlier placed
-top with 41 chains and 47,588 flops, and has not run on a routed top.
+simulation (``make check-scan-tile``, ``make check-scan-top``) shifts through every chain. On repair-1's final netlists
+it passed with 41 chains and 44,465 flops, the tile's 4 chains with 4,074.
 
 Hand-off views
 --------------
@@ -423,35 +420,14 @@ view's file, sha256 and source, and ``pin_map.txt``.
      - the committed constraints of each mode
      - a stand-alone budget reference: they source the sign-off procedure file (see `Port budgets`_)
 
-On the signed-off builds (tile-route-4, its GDS streamed again by ``flow/tile/stream.sh`` with the same layout, and the
-top's top-vt-3), ``make handoff`` collected the 11 views of each level with their manifests (PASS for both). The GDS
-stamp now hashes the stream-out script, not all of ``flow/tile/tile.mk``.
+``make handoff`` collected the 11 views of each level, with their manifests, on release-1's layout. It has not been
+run on repair-1 (README, open items). The GDS stamp hashes the stream-out script, not all of ``flow/tile/tile.mk``.
 
 Open items
 ----------
 
-The table is ``signoff/pending`` at the commit of this page, with one row for each key, or for keys that share one cause.
-The file itself is the authority, and a row leaves it when its check passes.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 24 76
-
-   * - key
-     - figure
-   * - ``flat_timing``
-     - setup -9.7 ps at SS from ``axi_wdata[19]`` to ``u_dma.w_data_q[19]``, a path of the top alone: the port
-       budgets count from the register nearest the mean clock arrival, which moves from 754.1 to 764.7 ps once the
-       tiles' registers are counted (they arrive 14.1 ps after the top's on average at SS, ``clock_targets``), and the input's reference arrival from 802.1 to 820.1 ps; no path across a tile
-       boundary misses (worst +4.5 ps of setup at SS, +8.8 ps of hold at FF; top-signoff-4's database)
-   * - ``tile_routing``
-     - 7,426 signal shapes of the top below M6 over the tiles, 701 to 1,068 a tile, the deepest 0.492 um inside an
-       edge, all in the abstract's 0.5 um edge strips where the top reaches the pins (top-signoff-4's database)
-   * - ``clock_targets``
-     - each tile's registers 1.3 to 42.9 ps late of the top's at SS (``u_tile7`` the latest) and 18.4 ps early to
-       13.8 ps late at FF, against 10 ps; the top's registers spread 152.9 ps at SS; each bank's macros 10.1 to
-       65.5 ps ahead of their controller's registers, where the plan taps them about 50 ps after (``make
-       report-clock-offsets`` on top-signoff-5's netlists and parasitics)
+The open items are listed once, in the README's Status section, and each miss of a check has a row in
+``signoff/pending`` with its figure and the run that gave it.
 
 The per-placement IR figures take the worst node under each tile's outline from the flow's own
 analysis of the top's grid, since sign-off's voltage file gives only the tile's supply-pin node.
