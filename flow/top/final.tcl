@@ -7,7 +7,7 @@ set start [clock milliseconds]
 
 suppress_message STA 1111
 suppress_message STA 1212
-open_top_corners $build_dir/7_2_vt.odb
+open_top_corners $build_dir/7_3_clock.odb
 set block [ord::get_db_block]
 
 # Fill the rows

@@ -14,7 +14,7 @@ TOP_OPENROAD = $(TOP_ENV) openroad -no_init -no_splash -exit
 
 .PHONY: top-synth top-floorplan top-ir top-place top-picture top-check top-check-bad top-early FORCE
 .PHONY: top-pin-tracks top-pin-tracks-bad top-floorplan-check top-macro-bad
-.PHONY: top-cts top-grt top-hold top-grt-check top-route top-eco top-final top-gds top-views top-final-picture top-signoff
+.PHONY: top-cts top-grt top-hold top-grt-check top-route top-eco top-clock top-final top-gds top-views top-final-picture top-signoff
 
 # Stamp a stage's inputs by content
 # The stamp is rewritten only when the hashes change, so a stage runs again
@@ -74,7 +74,9 @@ $(TOP_BUILD)/stamps/eco: flow/top/eco.tcl flow/top/hold_recover.tcl flow/common/
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 $(TOP_BUILD)/stamps/vt: flow/top/vt_swap.tcl $(TOP_BACKEND) $(TOP_BUILD)/7_1_eco.odb FORCE
 	$(top_stamp)
-$(TOP_BUILD)/stamps/final: flow/top/final.tcl $(TOP_BACKEND) $(TOP_BUILD)/7_2_vt.odb FORCE
+$(TOP_BUILD)/stamps/clock: flow/top/clock_retune.tcl $(TOP_BACKEND) $(TOP_BUILD)/7_2_vt.odb FORCE
+	$(call top_stamp,,$(TOP_TILE_TIMING) $(TOP_CLOCK_TILE))
+$(TOP_BUILD)/stamps/final: flow/top/final.tcl $(TOP_BACKEND) $(TOP_BUILD)/7_3_clock.odb FORCE
 	$(top_stamp)
 $(TOP_BUILD)/stamps/gds: flow/top/top.mk $(TOP_BUILD)/final.def FORCE
 	$(call top_stamp,,build/cms_tile/final.gds $(TOP_TILE_DIR)/cms_tile.lef)
@@ -180,6 +182,22 @@ $(TOP_BUILD)/7_2_vt.odb: $(TOP_BUILD)/stamps/vt
 	VT_STEP=extract $(TOP_BACKEND_OPENROAD) -log $(TOP_BUILD)/reports/vt_extract.log flow/top/vt_swap.tcl
 	$(TOP_BACKEND_OPENROAD) -log $(TOP_BUILD)/reports/vt_swap.log flow/top/vt_swap.tcl
 
+# Retune of the tiles' clock chains by flavour, measured in flat timing
+# The netlist and the two corners' measurements (one corner a session, side by
+# side) come first; the swaps are then chosen, checked and applied. The tile's
+# netlist and parasitics are hashed into the stamp.
+TOP_CLOCK_TILE := build/cms_tile/final.v build/cms_tile/spef/cms_tile_SS.spef build/cms_tile/spef/cms_tile_FF.spef
+TOP_CLOCK_THREADS := 4
+$(TOP_BUILD)/7_3_clock.odb: $(TOP_BUILD)/stamps/clock
+	CLOCK_STEP=netlist $(TOP_BACKEND_OPENROAD) -log $(TOP_BUILD)/reports/clock_netlist.log flow/top/clock_retune.tcl
+	pids=""; for corner in SS FF; do \
+	  CLOCK_STEP=measure CLOCK_CORNER=$$corner TOP_BUILD=$(TOP_BUILD) TOP_TILE_DIR=$(TOP_TILE_DIR) FLOW_THREADS=$(TOP_CLOCK_THREADS) \
+	    sta -no_init -no_splash -exit flow/top/clock_retune.tcl > $(TOP_BUILD)/reports/clock_measure_$$corner.log 2>&1 & pids="$$pids $$!"; \
+	done; failed=0; for pid in $$pids; do wait $$pid || failed=1; done; \
+	for corner in SS FF; do grep -q '^clock: measured' $(TOP_BUILD)/reports/clock_measure_$$corner.log || failed=1; done; \
+	if [ $$failed -ne 0 ]; then echo "clock retune: a measurement failed, see $(TOP_BUILD)/reports/clock_measure_*.log"; exit 1; fi
+	CLOCK_STEP=apply $(TOP_BACKEND_OPENROAD) -log $(TOP_BUILD)/reports/clock_retune.log flow/top/clock_retune.tcl
+
 # Fill, final database, netlists and SPEF per corner
 # Sign-off reads the synthesized netlist as synth.v.
 $(TOP_BUILD)/final.odb $(TOP_BUILD)/final.def $(TOP_BUILD)/final.v &: $(TOP_BUILD)/stamps/final
@@ -223,6 +241,7 @@ top-hold: $(TOP_BUILD)/6_1_hold.odb
 top-grt-check: $(TOP_BUILD)/reports/grt_electrical.rpt
 top-route: $(TOP_BUILD)/7_route.odb
 top-eco: $(TOP_BUILD)/7_1_eco.odb
+top-clock: $(TOP_BUILD)/7_3_clock.odb
 top-final: $(TOP_BUILD)/final.odb $(TOP_BUILD)/synth.v
 top-gds: $(TOP_BUILD)/final.gds
 top-views: $(TOP_BUILD)/views/cobar_cms.lef
