@@ -7,8 +7,9 @@ cores 4 to 7 its east edge, the DMA engine and the APB master on its south side,
 seen at the ports and in the registers is specified in :doc:`interface`, and this page cites it rather than repeat it.
 
 The design is not signed off (README, Status). Each figure below names the run or file that it was read from:
-release-1 is the layout of the RTL before the repairs (tag ``v1.0``), repair-1 that of the present RTL, and the
-earlier runs named are layouts of the flow before them. `Open items`_ says where the open items are listed.
+release-1 is the layout of the RTL before the repairs (tag ``v1.0``), repair-1 that of the present RTL, repair-2
+repair-1's route with the tiles' clock chains retuned (no wire changed, the present layout), and the earlier runs
+named are layouts of the flow before them. `Open items`_ says where the open items are listed.
 
 Outline and pins
 ----------------
@@ -157,10 +158,10 @@ moment. Drive the cluster's ``clk`` pin early by the cluster's insertion delay, 
      - ``build/cms_tile/reports/views_latency_*.rpt`` of repair-1
    * - ``cobar_cms``
      - ``clk``
-     - 726.5
-     - 525.7
+     - 726.3
+     - 525.6
      - 408.3
-     - ``build/cobar_cms/reports/views_latency_*.rpt`` of repair-1 (extracted)
+     - ``build/cobar_cms/reports/views_latency_*.rpt`` of repair-2 (extracted)
    * - ``cobar_cms``
      - ``pclk``
      - not measured
@@ -236,7 +237,7 @@ given. They are the locked limits in ``signoff/cobar_cms.limits.toml`` and are a
 
 The cores abut the cluster, so their 500 ps covers a core's clock-to-output and its short wire. The DMA engine sits
 across the cluster and gets 610 ps for the longer wire. Because the AXI inputs feed DMA registers and clock-gate
-enables directly, with no register stage at the port, they are the cluster's tightest inputs (the flat-timing item of the README's open items). If
+enables directly, with no register stage at the port, they are the cluster's tightest inputs: in repair-2, ``axi_awaddr[28]`` keeps 17.5 ps of setup at SS in sign-off. If
 your drivers are weaker or your loads heavier than in the table, time the cluster again from its netlist and SPEF with
 your own values.
 
@@ -326,7 +327,7 @@ Memory BIST.
 During the run the core ports and the AXI port accept no new requests. Afterwards every word of the cluster memory reads
 0 and every L1 line is invalid, so reload the memory before you use it. The fault runs force a fault into each macro's
 model in turn and show that ``BIST_FAIL`` names exactly that macro (:doc:`verification`, BIST fault runs). BIST has not
-been simulated on repair-1's final netlist (README, open items).
+been simulated on the present layout's final netlist (README, open items).
 
 Scan
 ----
@@ -359,7 +360,7 @@ Chain numbering and the inversion of chains with an odd number of cells are spec
      - same
 
 The chains are stitched by location after placement, so their order comes from the final netlist. The scan shift
-simulation (``make check-scan-tile``, ``make check-scan-top``) shifts through every chain. On repair-1's final netlists
+simulation (``make check-scan-tile``, ``make check-scan-top``) shifts through every chain. On repair-2's final netlists
 it passed with 41 chains and 44,465 flops, the tile's 4 chains with 4,074.
 
 Hand-off views
@@ -421,7 +422,7 @@ view's file, sha256 and source, and ``pin_map.txt``.
      - a stand-alone budget reference: they source the sign-off procedure file (see `Port budgets`_)
 
 ``make handoff`` collected the 11 views of each level, with their manifests, on release-1's layout. It has not been
-run on repair-1 (README, open items). The GDS stamp hashes the stream-out script, not all of ``flow/tile/tile.mk``.
+run on repair-1 or repair-2 (README, open items). The GDS stamp hashes the stream-out script, not all of ``flow/tile/tile.mk``.
 
 Open items
 ----------

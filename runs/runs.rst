@@ -1056,6 +1056,40 @@ One row for each run of the flow that decided something, failed ones included. S
      - 0
      - 10,096 (sign-off)
      - :doc:`repair`
+   * - top-clock-2
+     - cobar_cms
+     - ``make report-clock-offsets`` on repair-1's netlists and parasitics: tiles' registers 13.3 to 41.9 ps late of
+       the top's at SS (mean +27.6), 15.7 ps early to 30.0 ps late at FF (mean +3.2)
+     - (not read)
+     - (not read)
+     - (not read)
+     - (not read)
+     - (not read)
+     - (not read)
+     - :doc:`clock_retune`
+   * - repair-2
+     - cobar_cms
+     - the new chain retune (``make top-clock``, flow at ``61b6f84``) on repair-1's route, 20 chain stages of six
+       tiles to LVT, no wire changed; final, GDS, views; ``--release`` SIGNOFF PASS, 30 checks (3,981 s); own
+       scripts: flat timing passes (setup +3.3 ps at SS, hold +4.5 ps at FF), tile routing fails as in repair-1
+     - +7.3
+     - 0
+     - +4.5 (FF)
+     - 0
+     - 0
+     - 10,096 (sign-off)
+     - :doc:`clock_retune`
+   * - top-clock-3
+     - cobar_cms
+     - ``make report-clock-offsets`` on repair-2: tiles' registers 4.2 ps early to 17.6 ps late at SS (mean +6.4),
+       15.3 ps early to 13.8 ps late at FF (mean -4.7); three tiles within 10 ps at both corners
+     - (not read)
+     - (not read)
+     - (not read)
+     - (not read)
+     - (not read)
+     - (not read)
+     - :doc:`clock_retune`
 
 RTL freeze
 ----------

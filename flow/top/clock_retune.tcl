@@ -9,14 +9,16 @@
 # timing, and an AXI input of the top missed setup there by 9.5 ps.
 #
 # RVT and LVT buffers share their footprint and pins, so a chain stage swapped
-# to LVT makes its tile earlier with every wire kept: by about 10 ps at SS and
-# 4 ps at FF for a BUFx6f. This stage measures each tile in flat timing, where
-# the tile's own registers are seen, and picks for each tile the number of its
-# chain's stages, from the trunk, that brings the worse of its two offsets
-# nearest zero. One swap moves a tile at SS about two and a half times as far
-# as at FF, so a tile that is late at SS and early at FF gains nothing, and
-# such a tile keeps its chain. A tile's swaps stay only if the top's setup at
-# SS and hold at SS and FF stay at or above their floors with the tiles' views.
+# to LVT makes its tile earlier with every wire kept: on repair-1's route by
+# 4.6 to 15.0 ps at SS (median 5.5) and 1.5 to 6.1 ps at FF (median 1.8) for a
+# BUFx6f stage. This stage measures each tile in flat timing, where the tile's
+# own registers are seen, and picks for each tile the number of its chain's
+# stages, from the trunk, that brings the worse of its two offsets nearest
+# zero. A swap moves a tile further at SS than at FF, so a tile that is late
+# at SS and early at FF gains nothing, and such a tile keeps its chain. The
+# macros' and collars' taps that hang on a chain (cts.tcl) move with it. A
+# tile's swaps stay only if the top's setup at SS and hold at SS and FF stay
+# at or above their floors with the tiles' views, which time those macros too.
 #
 # Steps, by CLOCK_STEP:
 #   netlist  openroad: the netlist of 7_2_vt.odb without physical cells
