@@ -1079,6 +1079,31 @@ One row for each run of the flow that decided something, failed ones included. S
      - 0
      - 10,096 (sign-off)
      - :doc:`clock_retune`
+   * - top-route-27
+     - cobar_cms
+     - trial outside make: repair-1's placement (``6_1_hold.odb``) with the tile's edge strips closed but for a
+       window of one pitch at each pin, routed on 8 threads: every pin accessed; 3,810 markers after iteration 1,
+       1,493 of them in the strips (repair-1: 2,382 and 8), mostly shorts on the half-open neighbouring track;
+       stopped in iteration 2
+     - (not read)
+     - (not read)
+     - (not read)
+     - 0
+     - 3,810
+     - (not read)
+     - :doc:`tile_views`
+   * - top-route-28
+     - cobar_cms
+     - the same with windows of the layer's spacing, 12 threads: every pin accessed; 3,644 markers after iteration 1
+       (1,327 in the strips), 2,453 after iteration 2 (1,224 in the strips, M4 end-of-line keep-outs and M5
+       spacing on the L1 interface nets); stopped in iteration 3
+     - (not read)
+     - (not read)
+     - (not read)
+     - 0
+     - 2,453
+     - (not read)
+     - :doc:`tile_views`
    * - top-clock-3
      - cobar_cms
      - ``make report-clock-offsets`` on repair-2: tiles' registers 4.2 ps early to 17.6 ps late at SS (mean +6.4),

@@ -183,3 +183,67 @@ Not done
   unbuffered 400 um wire, and the tile's pin sees a 1,008 ps edge (333 ps of wire). The view's setup arc ignores the
   slew, and the flat run counts 500.6 ps up to the tile's first buffer. This is the top's slew miss, not the view's.
 * Sign-off was not run on any of this.
+
+Strips closed at the pins (trials top-route-27 and top-route-28)
+---------------------------------------------------------------
+
+The top's 6,536 shapes below M6 over the tiles (repair-1) all lie in the abstract's open 0.5 um strips. Most of them
+are M5 wires and V4 vias that reach the tiles' M4 pins from above, and M4 jogs beside the pins. ``flow/tile/views.tcl``
+can now close each strip but for a window around each pin's shapes on that layer (``make tile-views
+TILE_ABSTRACT_WINDOWS=1``). The closures carry the layer's width as their design-rule width, so that as wide metal
+they do not ask 72 nm of spacing on M4. The setting is 0 by default, which writes the abstract as before, byte for
+byte (compared on the tile of repair-1). Every signed-off layout was routed against the open strips.
+
+Both trials ran outside make. Each wrote the SS abstract from the tile of repair-1 into a scratch folder, added its
+closures to the tile master of repair-1's ``6_1_hold.odb`` (the placement, tree and global routes of repair-1), and ran
+``flow/top/route.tcl`` on that database. Markers were counted after each iteration by region, from the router's
+``route_drc.rpt-N.rpt``, written after the router's optimization iteration N (counted from 0, so the count after
+iteration 0 is the first that the router prints). "Strips" means within 0.6 um inside a tile's edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - markers
+     - repair-1 (open strips)
+     - top-route-27 (window: pin grown by the pitch)
+     - top-route-28 (window: pin grown by the spacing)
+   * - pin access
+     - every pin
+     - every pin (no macro pin without an access point)
+     - every pin
+   * - after iteration 1, all
+     - 2,382
+     - 3,810
+     - 3,644
+   * - of them in the strips
+     - 8
+     - 1,493
+     - 1,327
+   * - after iteration 2, all / in the strips
+     - 1,305 / 5
+     - (stopped)
+     - 2,453 / 1,224
+
+top-route-27 ran on 8 threads beside the top's sign-off and was stopped in iteration 2; top-route-28 was stopped in
+iteration 3, at 1,938 markers with 30% of it done, to free the machine. Its strip markers were
+mostly shorts of top wires on a neighbouring track that the window left half open: a window edge 48 nm from the pin
+cuts through the next track's wire. top-route-28 therefore grows each pin only by the layer's spacing. That ended the
+M3 and M4 shorts. Its strip markers after iteration 2 are M4 end-of-line keep-outs (501) and M5 keep-outs, spacing and
+shorts (490), almost all on the L1 interface nets (``u_l1_ramK.wdata`` and ``macro_rdata``), whose pins stand densely
+on the tiles' outer edges.
+
+Cause
+~~~~~
+
+With M5 closed over the strip, a densely pinned edge can be reached only on M4 from the collar gap, and the vias up
+to M5 then crowd just outside the tile. Their strip markers barely fell from iteration 1 to 2 (1,327 to 1,224), while
+the markers elsewhere followed repair-1's (1,201 against 1,248).
+
+Two courses are left:
+
+* a window on the layer above each pin, within the pin's own footprint, so that a via can land on the pin, with
+  ``check-tile-routing``'s allowance for that via and its landing stated;
+* the tile's L1 pins spread to every other track.
+
+Neither has been tried. ``check-tile-routing`` was not run on either trial, since neither route was finished.

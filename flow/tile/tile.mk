@@ -54,8 +54,14 @@ $(TILE_BUILD)/stamps/final: flow/tile/final.tcl $(TILE_BACKEND) $(TILE_BUILD)/ro
 	$(tile_stamp)
 $(TILE_BUILD)/stamps/gds: flow/tile/stream.sh $(TILE_BUILD)/final.def FORCE
 	$(tile_stamp)
+# The abstract's edge strips: 0 leaves them open, as every signed-off layout
+# has them; 1 closes them but for a window at each pin (flow/tile/views.tcl),
+# on trial. The setting is in the stamp.
+TILE_ABSTRACT_WINDOWS ?= 0
 $(TILE_BUILD)/stamps/views: flow/tile/views.tcl flow/tile/abstract_strips.py flow/tile/view_early_outputs.py flow/common/corners.tcl flow/tile/backend.tcl $(TILE_COMMON) $(TILE_SDC) $(TILE_BUILD)/final.odb $(TILE_BUILD)/final.def FORCE
-	$(tile_stamp)
+	@mkdir -p $(dir $@)
+	@{ sha256sum $(filter-out FORCE,$^); echo "abstract_windows $(TILE_ABSTRACT_WINDOWS)"; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 $(TILE_BUILD)/stamps/final_picture: flow/tile/route_picture.py $(TILE_BUILD)/final.gds FORCE
 	$(tile_stamp)
 $(TILE_BUILD)/stamps/eco: flow/tile/eco.tcl flow/common/eco.tcl $(TILE_BACKEND) $(TILE_BUILD)/route.odb FORCE
@@ -168,7 +174,7 @@ $(TILE_BUILD)/reports/place.png: $(TILE_BUILD)/stamps/picture
 # Abstract and timing views from the routed tile, one session a corner
 $(TILE_BUILD)/views/cms_tile.lef $(TILE_BUILD)/views/cms_tile_SS.lib $(TILE_BUILD)/views/cms_tile_TT.lib $(TILE_BUILD)/views/cms_tile_FF.lib &: $(TILE_BUILD)/stamps/views
 	for corner in SS TT FF; do \
-	  VIEW_CORNER=$$corner $(TILE_OPENROAD) -log $(TILE_BUILD)/reports/views_$$corner.log flow/tile/views.tcl || exit 1; \
+	  VIEW_CORNER=$$corner ABSTRACT_WINDOWS=$(TILE_ABSTRACT_WINDOWS) $(TILE_OPENROAD) -log $(TILE_BUILD)/reports/views_$$corner.log flow/tile/views.tcl || exit 1; \
 	done
 
 # Picture of the routed tile, M2 to M6

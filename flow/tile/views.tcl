@@ -145,6 +145,83 @@ if {$corner eq "FF"} {
   puts "Wrote $lib_file with early clock-to-output arcs"
 }
 
+# A strip's area outside the windows, as rectangles
+# A strip lies along one edge of the outline. It is cut across its length at
+# every window's ends, and each piece keeps what no window covers across its
+# depth; neighbouring pieces with the same cover are merged.
+proc strip_less_windows {strip windows} {
+  lassign $strip x_low y_low x_high y_high
+  set upright [expr {($y_high - $y_low) >= ($x_high - $x_low)}]
+  # a: along the strip, c: across it
+  if {$upright} {
+    set a_low $y_low; set a_high $y_high; set c_low $x_low; set c_high $x_high
+  } else {
+    set a_low $x_low; set a_high $x_high; set c_low $y_low; set c_high $y_high
+  }
+  set pieces {}
+  set cuts [list $a_low $a_high]
+  foreach box $windows {
+    lassign $box wx_low wy_low wx_high wy_high
+    if {$upright} {
+      set w [list $wy_low $wy_high $wx_low $wx_high]
+    } else {
+      set w [list $wx_low $wx_high $wy_low $wy_high]
+    }
+    lassign $w wa_low wa_high wc_low wc_high
+    set wa_low [expr {max($wa_low, $a_low)}]
+    set wa_high [expr {min($wa_high, $a_high)}]
+    set wc_low [expr {max($wc_low, $c_low)}]
+    set wc_high [expr {min($wc_high, $c_high)}]
+    if {$wa_low >= $wa_high || $wc_low >= $wc_high} continue
+    lappend pieces [list $wa_low $wa_high $wc_low $wc_high]
+    lappend cuts $wa_low $wa_high
+  }
+  set cuts [lsort -integer -unique $cuts]
+  set open {}
+  for {set i 0} {$i < [llength $cuts] - 1} {incr i} {
+    set low [lindex $cuts $i]
+    set high [lindex $cuts [expr {$i + 1}]]
+    set covers {}
+    foreach piece $pieces {
+      lassign $piece wa_low wa_high wc_low wc_high
+      if {$wa_low <= $low && $wa_high >= $high} { lappend covers [list $wc_low $wc_high] }
+    }
+    # The uncovered spans across the strip
+    set spans {}
+    set at $c_low
+    foreach cover [lsort -integer -index 0 $covers] {
+      lassign $cover from to
+      if {$from > $at} { lappend spans [list $at $from] }
+      set at [expr {max($at, $to)}]
+    }
+    if {$at < $c_high} { lappend spans [list $at $c_high] }
+    lappend open [list $low $high $spans]
+  }
+  # Merge neighbouring pieces of the same spans
+  set merged {}
+  foreach piece $open {
+    lassign $piece low high spans
+    if {[llength $merged] && [lindex $merged end 2] eq $spans && [lindex $merged end 1] == $low} {
+      lset merged end 1 $high
+    } else {
+      lappend merged $piece
+    }
+  }
+  set boxes {}
+  foreach piece $merged {
+    lassign $piece low high spans
+    foreach span $spans {
+      lassign $span from to
+      if {$upright} {
+        lappend boxes [list $from $low $to $high]
+      } else {
+        lappend boxes [list $low $from $high $to]
+      }
+    }
+  }
+  return $boxes
+}
+
 # Write the abstract once, at the slow corner
 if {$corner eq "SS"} {
   set lef_file $view_dir/cms_tile.lef
@@ -275,11 +352,71 @@ if {$corner eq "SS"} {
   dict for {pin shapes} $pin_shapes { dict set pin_shapes $pin [lsort -unique $shapes] }
   puts "Abstract: [dict size $pin_shapes] pins take their own wiring in the strips"
 
+  # Close the strips but for a window at each pin
+  # Through the open strips the top's router ran its own wires along the
+  # tiles' edges, inside the outline: 6,536 shapes below M6 over the tiles on
+  # repair-1 (make check-tile-routing), up to 0.498 um in. Each strip is now
+  # obstructed but for a window around each of the pins' shapes on that layer,
+  # the shape grown by the layer's minimum spacing: the top's wire on the pin's
+  # own track then keeps its spacing, and no neighbouring track is left half
+  # open. With windows grown by the pitch, the allowance of check-tile-routing,
+  # the router ran wires on the half-open neighbouring tracks and shorted them
+  # to the obstructions: 1,493 of 3,810 markers after its iteration 1 lay in
+  # the strips, against 8 with the open strips (top-route-27, on repair-1's
+  # placement). Grown by the spacing, 1,224 of 2,453 stayed there after
+  # iteration 2, end-of-line keep-outs on M4 and spacing on M5 at the densely
+  # pinned L1 edges (top-route-28). A strip with no pin shape on its layer is
+  # closed. These
+  # obstructions carry the layer's width as their design-rule width: as wide
+  # metal they would ask 72 nm of spacing on M4 and leave no room on the pin's
+  # own track.
+  # The closures are on trial and stay off unless ABSTRACT_WINDOWS is 1 (make
+  # TILE_ABSTRACT_WINDOWS=1): every signed-off layout was routed against the
+  # open strips, and no top has yet been routed clean against the closed ones.
+  set pin_windows [expr {[info exists ::env(ABSTRACT_WINDOWS)] && $::env(ABSTRACT_WINDOWS) eq "1"}]
+  set windows {}
+  foreach bterm [$block getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        dict lappend windows [[$box getTechLayer] getName] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+  dict for {pin shapes} $pin_shapes {
+    foreach shape $shapes {
+      lassign $shape shape_layer box
+      dict lappend windows $shape_layer $box
+    }
+  }
+  set closures {}
+  foreach layer [expr {$pin_windows ? {M1 M2 M3 M4 M5} : {}}] {
+    set grow [[[ord::get_db_tech] findLayer $layer] getSpacing]
+    set grown {}
+    if {[dict exists $windows $layer]} {
+      foreach box [dict get $windows $layer] {
+        lassign $box x_low y_low x_high y_high
+        lappend grown [list [expr {$x_low - $grow}] [expr {$y_low - $grow}] [expr {$x_high + $grow}] [expr {$y_high + $grow}]]
+      }
+    }
+    set count 0
+    foreach strip $strips($layer) {
+      foreach box [strip_less_windows $strip $grown] {
+        dict lappend closures $layer $box
+        incr count
+      }
+    }
+    if {[llength $strips($layer)]} { puts "Abstract $layer: strips closed by $count obstructions, [llength $grown] pin windows" }
+  }
+
   set source [open $lef_file.raw]
   set lines [split [read $source] \n]
   close $source
   set channel [open $lef_file w]
-  puts $channel "# cms_tile abstract from the routed $build_dir/final.odb. M1 to M5 are obstructed whole but for the tile's own shapes at the pin edges, and M6 except in the bands kept for the top."
+  if {$pin_windows} {
+    puts $channel "# cms_tile abstract from the routed $build_dir/final.odb. M1 to M5 are obstructed whole but for a window of the layer's spacing around each pin's shapes at the pin edges, and M6 except in the bands kept for the top."
+  } else {
+    puts $channel "# cms_tile abstract from the routed $build_dir/final.odb. M1 to M5 are obstructed whole but for the tile's own shapes at the pin edges, and M6 except in the bands kept for the top."
+  }
   set layer ""
   set in_obs 0
   set pin ""
@@ -306,6 +443,12 @@ if {$corner eq "SS"} {
     if {$in_obs && $trimmed eq "END"} {
       dict for {name boxes} $obstructions {
         puts $channel "    LAYER $name ;"
+        foreach box $boxes {
+          puts $channel [format "      RECT %.3f %.3f %.3f %.3f ;" {*}[lmap value $box { expr {double($value) / $dbu} }]]
+        }
+      }
+      dict for {name boxes} $closures {
+        puts $channel [format "    LAYER %s DESIGNRULEWIDTH %.3f ;" $name [expr {double([[[ord::get_db_tech] findLayer $name] getWidth]) / $dbu}]]
         foreach box $boxes {
           puts $channel [format "      RECT %.3f %.3f %.3f %.3f ;" {*}[lmap value $box { expr {double($value) / $dbu} }]]
         }
