@@ -326,8 +326,9 @@ Memory BIST.
 
 During the run the core ports and the AXI port accept no new requests. Afterwards every word of the cluster memory reads
 0 and every L1 line is invalid, so reload the memory before you use it. The fault runs force a fault into each macro's
-model in turn and show that ``BIST_FAIL`` names exactly that macro (:doc:`verification`, BIST fault runs). BIST has not
-been simulated on the present layout's final netlist (README, open items).
+model in turn and show that ``BIST_FAIL`` names exactly that macro (:doc:`verification`, BIST fault runs). On repair-2's final
+netlists of both levels, ``make bist-faults-netlist`` ran the fault-free case and three faults in each kind of macro,
+and each of the 7 runs reported exactly its faulty macro.
 
 Scan
 ----
@@ -421,8 +422,8 @@ view's file, sha256 and source, and ``pin_map.txt``.
      - the committed constraints of each mode
      - a stand-alone budget reference: they source the sign-off procedure file (see `Port budgets`_)
 
-``make handoff`` collected the 11 views of each level, with their manifests, on release-1's layout. It has not been
-run on repair-1 or repair-2 (README, open items). The GDS stamp hashes the stream-out script, not all of ``flow/tile/tile.mk``.
+``make handoff`` collected the 11 views of each level, with their manifests, on repair-2's layout (PASS for both;
+the manifests name commit ``ab5bfd4``). The GDS stamp hashes the stream-out script, not all of ``flow/tile/tile.mk``.
 
 Open items
 ----------

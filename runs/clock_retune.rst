@@ -149,8 +149,23 @@ moved 22 to 33 ps earlier (banks 1, 2, 3, 6 and 7). Each bank's macros were 31.6
 controller's registers at SS, and are now 44.6 to 88.1 ps ahead, where the plan puts them about 50 ps after. Sign-off
 times every path with these arrivals and passes. The stage's check with the views covers these macros' paths as well.
 
-Not run
--------
+After the run
+-------------
 
-``make handoff``, ``make bist-faults-netlist`` and a ``make signoff`` from a clean checkout were not run on this
-layout. The layout picture is that of repair-1 (``top_route_repair1.png``), since no wire changed.
+A ``make signoff`` from a clean checkout was not run on this layout.
+
+Two more checks ran on it afterwards:
+
+* ``make handoff`` (32 min, 01:02 to 01:34 UTC on 2026-12-27) collected the 11 views of each level with their
+  manifests, PASS for both.
+
+  * Before collecting, it ran the stages whose stamps it found stale.
+  * An earlier ``make handoff``, run with a trial edit of ``flow/tile/views.tcl`` in the working tree, had written the
+    trial abstract into the build.
+  * With the committed flow the tile's views came out as before and the top's stages gave the same databases.
+* ``make bist-faults-netlist`` (42 min 41 s, its Verilator build 1,662 s, beside the collection) passed its 7 runs.
+  Each run reported exactly its faulty macro:
+
+.. code-block:: text
+
+   bist_faults: PASS, 7 runs each reported exactly the faulty macro The layout picture is that of repair-1 (``top_route_repair1.png``), since no wire changed.
