@@ -162,10 +162,14 @@ Two more checks ran on it afterwards:
   * Before collecting, it ran the stages whose stamps it found stale.
   * An earlier ``make handoff``, run with a trial edit of ``flow/tile/views.tcl`` in the working tree, had written the
     trial abstract into the build.
-  * With the committed flow the tile's views came out as before and the top's stages gave the same databases.
+  * ``make tile-views`` with the committed flow then wrote the tile's views as before.
+  * The top's stages that the collection ran again (tree, retune, views) gave databases of the same content, so
+    ``final`` and the GDS did not run again: ``final.odb`` kept its time of 21:03 UTC.
 * ``make bist-faults-netlist`` (42 min 41 s, its Verilator build 1,662 s, beside the collection) passed its 7 runs.
   Each run reported exactly its faulty macro:
 
 .. code-block:: text
 
-   bist_faults: PASS, 7 runs each reported exactly the faulty macro The layout picture is that of repair-1 (``top_route_repair1.png``), since no wire changed.
+   bist_faults: PASS, 7 runs each reported exactly the faulty macro
+
+The layout picture is that of repair-1 (``top_route_repair1.png``), since no wire changed.
