@@ -146,7 +146,7 @@ Taps that hang on a tile's chain
 ``cts.tcl`` taps the L1 macros, and some bank macros and collars, from the nets of the tiles' chains. Those taps moved
 with their tiles. The L1 macros' mean went from 39.2 to 60.3 ps ahead of the top registers at SS. Five banks' macros
 moved 22 to 33 ps earlier (banks 1, 2, 3, 6 and 7). Each bank's macros were 31.6 to 63.6 ps ahead of their
-controller's registers at SS, and are now 44.6 to 88.1 ps ahead, where the plan puts them about 50 ps after. Sign-off
+controller's registers at SS, and are now 44.6 to 88.1 ps ahead, where the plan puts them about 50 ps ahead. Sign-off
 times every path with these arrivals and passes. The stage's check with the views covers these macros' paths as well.
 
 After the run

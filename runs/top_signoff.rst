@@ -652,7 +652,7 @@ BUFx4 that drives seven pins with 74.7 ps of slew and 18.1 ps of wire to the til
 ``u_tile0``'s sixteen short stages take 363.5 ps. The mean of all registers, tiles' included, is 764.7 ps, against
 754.3 ps for the top's own; that shift is the cause of the flat-timing miss on ``axi_wdata[19]`` (``signoff/pending``,
 ``flat_timing``). Each bank's macros are 10.1 to 65.5 ps ahead of their controller's registers at SS, where the plan
-taps them about 50 ps after. Sign-off times every path with these arrivals and passes (top-signoff-5).
+taps them about 50 ps ahead. Sign-off times every path with these arrivals and passes (top-signoff-5).
 
 A fix belongs in the routed top: tune each tile's chain on extracted parasitics in the post-route stage, and judge it
 by this report and by flat timing. A probe on the same inputs (an OpenSTA session, not committed) swapped all eight
