@@ -113,7 +113,8 @@ Second review of the plan
      - medium
      - The macro clock pins are tapped about 50 ps before their launching flops. The L1 address path then needs about 890 ps
        plus margins, which fits the 1.111 ns period.
-     - top clock tree and hold at the fast corner (not run yet: the top's clock tree comes with the first full layout)
+     - ``make report-clock-offsets``: on repair-2 the bank macros are 44.6 to 88.1 ps ahead of their controllers'
+       registers at SS (``signoff/pending``, ``clock_targets``); sign-off's hold at FF, +4.476 ps on repair-2
    * - 14
      - The response port has no ID. A core that stores out of the window and then loads gets the store's error as the
        load's answer. BARRIER gives no answer and the port stays open behind it.
