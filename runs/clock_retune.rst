@@ -173,3 +173,89 @@ Two more checks ran on it afterwards:
    bist_faults: PASS, 7 runs each reported exactly the faulty macro
 
 The layout picture is that of repair-1 (``top_route_repair1.png``), since no wire changed.
+
+Trials on the tree after repair-2 (clock-mix-1, clock-mix-2)
+--------------------------------------------------------------
+
+Both trials ran outside make, on 2026-12-27 between 03:00 and 04:45 UTC, from repair-1's tree database
+(``5_1_cts_tree.odb``, whose inputs the present flow has not changed), each stage on 4 threads (the tree) or 2
+(repair, global route, hold ECO), into scratch folders beside a ``make signoff`` from a clean checkout. Neither was
+routed in detail: a top route needs about 30 GB and 12 threads, and the clean build held the machine. Both settings
+are in the flow and off by default, so the default build gives the layout that the README's figures come from.
+
+**Cause examined.** ``u_tile0``, ``u_tile4`` and ``u_tile5`` hang on long chains of short wires, whose delay is almost
+all their buffers'. By the kit's tables an RVT ``BUFx6f`` stage at about 1 fF takes 24.9 ps at SS and 11.8 ps at FF
+(2.1 : 1), while the top's tree reaches the tiles' targets at about 1.78 : 1. Such a tile then comes late at SS and
+early at FF at any chain length; ``u_tile0``'s chain also stood at the limit of 16 stages. An LVT stage takes 18.7
+and 9.9 ps, so a chain of RVT and LVT stages has a second degree of freedom.
+
+**clock-mix-1: mixed chains** (``make ... TOP_CHAIN_MIX=1``, ``flow/top/cts.tcl``). After the chains are fitted and
+their last buffers sized, the tree stage measures, on each tile's own chain, the delay of an RVT stage and the shift
+of a stage swapped to LVT, at SS and FF. It then builds the length and LVT count that bring the worse corner nearest
+its target, the LVT stages from the trunk end, at most 24 stages, and measures again, three rounds. The first trial
+measured each chain alone, and a swapped cell drops the estimated parasitics of its nets, the trunk net that the
+other tiles hang on among them: ``u_tile1`` read 20 ps early at SS. The stage swaps every chain at once and estimates
+again before each reading. The tree stage took 1,266 s on 4 threads.
+
+On placement estimates, at the end of the tree stage (``cts.log``, registers early by SS/FF, in ps):
+
+.. code-block:: text
+
+   tile     repair-1 tree   clock-mix-1 tree   chain (stages, of them LVT)
+   u_tile0  -10.5 / +7.1    +0.4 / +2.4        15 -> 18, 11
+   u_tile1  -17.9 / +3.7    +2.0 / +2.4        13 -> 16, 11
+   u_tile2   +8.1 / +5.1    +3.1 / +0.3         7 ->  8,  2
+   u_tile3  +11.6 / +1.3    +4.7 / -2.2         4 ->  5,  1
+   u_tile4   -8.9 / +7.9    +2.0 / +3.3        15 -> 18, 11
+   u_tile5  -17.0 / +4.2    +3.0 / +3.1        13 -> 16, 11
+   u_tile6   +7.7 / +4.8    +3.1 / +0.3         7 ->  8,  2
+   u_tile7   +6.3 / +8.1    +1.1 / +5.6         7 ->  8,  1
+
+The tiles' chains have 105 buffers (89 on repair-1), and the SRAM taps 124 (152).
+
+Repair, global route and the hold ECO followed. After the hold ECO: setup -8.8 ps at SS on 18 endpoints, hold
++17.5 ps at SS and -0.7 ps at FF, against +10.4, +14.9 and +7.9 ps on repair-1. ``scripts/grt_clock_offsets.tcl``
+reads each tile's offset on global-route parasitics (tile later than the top registers' mean, in ps, SS/FF):
+
+.. code-block:: text
+
+   database                 top mean SS/FF   u_tile0     u_tile1     u_tile2     u_tile3     u_tile4     u_tile5     u_tile6     u_tile7
+   repair-1 6_1_hold.odb    808.1 / 448.0   -21.3/-36.2  -4.0/-24.7 -36.8/-28.5 -30.5/-16.1 -19.6/-35.3 -11.7/-29.6 -37.5/-29.2 -29.0/-26.2
+   clock-mix-1 6_1_hold.odb 816.8 / 454.3   -39.8/-37.8 -40.2/-33.9 -45.4/-35.6 -38.4/-24.9 -42.3/-39.6 -41.4/-35.9 -43.9/-34.5 -27.0/-26.1
+   repair-1 routed           756.8 / 418.7  +13.3/-15.7 +41.9/+0.9  +27.3/+12.6 +39.7/+30.0 +17.1/-14.1 +26.3/-7.7  +31.5/+14.4 +23.5/+5.2
+
+The last row is the retune's measurement of repair-1's routed top before its swaps (``clock_retune.rpt``). On
+repair-1, routing moved the tiles 35 to 70 ps later at SS and 21 to 46 ps later at FF against the global-route
+estimate, a different amount for each tile. Moved by the same amounts, clock-mix-1's near tiles would come 3 to 6 ps
+early at SS and 14 to 18 ps early at FF, where the retune, which only makes a tile earlier, cannot mend them. That is
+no better than repair-2, so the mixed chains alone stay off.
+
+**Why routing moves the tiles.** ``scripts/clock_wire_rc.py`` on repair-2's routed top and its SS parasitics:
+
+.. code-block:: text
+
+   spine_trunk      6 nets     429.4 um  C 0.1821 fF/um  R  21.8 ohm/um  M2 1% M3 15% M4 3% M5 50% M6 5% M7 26%
+   sram_tap        86 nets    2684.1 um  C 0.1394 fF/um  R  25.3 ohm/um  M2 10% M3 25% M4 11% M5 12% M6 42%
+   tile_chain      58 nets    1288.2 um  C 0.1601 fF/um  R  31.8 ohm/um  M2 13% M3 47% M4 9% M5 26% M6 4%
+   tree          1664 nets   51076.3 um  C 0.1537 fF/um  R  45.3 ohm/um  M2 22% M3 54% M4 15% M5 6% M6 3% M7 0%
+
+The estimates before routing time every clock wire as M5, 19.3 ohm/um and 0.172 fF/um (``set_wire_parasitics``).
+The router, free down to M2, put three quarters of the register tree's wire on M2 and M3.
+
+**clock-mix-2: clock nets on M4 to M7** (``make ... TOP_CLOCK_MIN_LAYER=M4``, ``flow/top/settings.tcl``). Global
+route and the hold ECO ran again on clock-mix-1's repaired database with the clock nets' lowest layer at M4. Global
+route had no overflow (M2 19.35% used, M3 28.26%, M7 6.17%; repair-1 20.04%, 28.77% and 5.53%) and took 724.7 s on
+2 threads (clock-mix-1: 1,297.4 s). After the hold ECO: setup +10.1 ps at SS, hold +14.9 ps at SS and +8.1 ps at FF.
+The tiles on global-route parasitics:
+
+.. code-block:: text
+
+   database                 top mean SS/FF   u_tile0     u_tile1     u_tile2     u_tile3     u_tile4     u_tile5     u_tile6     u_tile7
+   clock-mix-2 6_1_hold.odb 786.9 / 420.1    -3.8/-0.4   -4.8/+0.8 -17.5/-6.7  -20.4/-4.2   -5.7/-1.5   -4.8/+0.0 -17.1/-6.8   +3.8/+3.7
+
+The top registers' mean lies within 11.5 ps at SS and 6.6 ps at FF of the tree stage's estimate (775.4 and
+413.5 ps), against 41.4 and 40.8 ps in clock-mix-1 with the clock nets free down to M2 (33.3 and 35.0 ps on
+repair-1), so the global-route estimate now follows the
+tree's. How the detailed route and extraction move the tiles with this setting is not known: no such top has been
+routed. The next build to try is both settings together, judged by ``make report-clock-offsets`` after the route
+and the retune.

@@ -1115,6 +1115,30 @@ One row for each run of the flow that decided something, failed ones included. S
      - (not read)
      - (not read)
      - :doc:`clock_retune`
+   * - clock-mix-1
+     - cobar_cms
+     - tree, repair, global route and hold ECO (``TOP_CHAIN_MIX=1``) on repair-1's tree database: tiles within
+       5.6 ps of their targets at both corners on placement estimates; on global-route parasitics 27.0 to 45.4 ps
+       early at SS, which repair-1's routing shifts would leave the near tiles 14 to 18 ps early at FF
+     - -8.8
+     - -88.7
+     - -0.7
+     - 0
+     - (not routed)
+     - 82,642
+     - :doc:`clock_retune`
+   * - clock-mix-2
+     - cobar_cms
+     - clock-mix-1's repaired database, global route and hold ECO with the clock nets on M4 to M7
+       (``TOP_CLOCK_MIN_LAYER=M4``): top registers' mean within 11.5 ps (SS) and 6.6 ps (FF) of the tree's estimate;
+       tiles 20.4 ps early to 3.8 ps late at SS and 6.8 ps early to 3.7 ps late at FF on global-route parasitics
+     - +10.1
+     - 0
+     - +8.1
+     - 0
+     - (not routed)
+     - 82,640
+     - :doc:`clock_retune`
 
 RTL freeze
 ----------

@@ -11,7 +11,7 @@ open_top_corners $build_dir/5_1_cts_tree.odb
 set block [ord::get_db_block]
 set_wire_parasitics
 restrict_to_primary_vt
-set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_min_routing_layer-$max_routing_layer
 write_flow_sdc $func_sdc $flow_sdc
 read_sdc $flow_sdc
 set ::clock_tree_built 1
@@ -460,7 +460,131 @@ while {$late > 10 && $root_buffers < $root_delay_limit} {
 if {$root_buffers} {
   correct_taps $tiles
 }
+# Balance each tile's chain between SS and FF with LVT stages
+# A tile near the clock port hangs on a long chain of short wires, whose delay
+# is nearly all its buffers'. By the kit's tables an RVT BUFx6f stage at about
+# 1 fF takes 24.9 ps at SS and 11.8 ps at FF (2.1 : 1), while the top's tree
+# reaches the tiles' targets at 1.78 : 1, so such a tile comes late at SS and
+# early at FF whatever the chain's length: on repair-2 u_tile0, u_tile4 and
+# u_tile5 were 13.8, 17.6 and 10.4 ps late at SS and 15.3, 13.7 and 14.2 ps
+# early at FF (make report-clock-offsets), and u_tile0's chain stood at the
+# limit of 16 stages. An LVT stage takes 18.7 and 9.9 ps there, so a chain of
+# RVT and LVT stages has two degrees of freedom, its length and its count of
+# LVT stages, and can meet both corners. On each tile's own chain the stage
+# delay is measured with every stage RVT, and the shift of a stage swapped to
+# LVT with every stage swapped; the length and LVT count that bring the worse
+# corner nearest its target are built, the LVT stages from the trunk end, and
+# measured again. The post-route retune swaps further RVT stages from there.
+# A mixed chain takes at most this many stages
+set tile_chain_limit 24
+proc set_chain_flavours {stages lvt_count} {
+  set index 0
+  foreach cell $stages {
+    set master [[$cell getMaster] getName]
+    regsub {_(R|L)$} $master [expr {$index < $lvt_count ? "_L" : "_R"}] wanted
+    if {$wanted ne $master} { $cell swapMaster [[ord::get_db] findMaster $wanted] }
+    incr index
+  }
+}
+proc chain_lvt_count {stages} {
+  set count 0
+  foreach cell $stages { if {[string match *_L [[$cell getMaster] getName]]} { incr count } }
+  return $count
+}
+proc mix_tile_chains {names} {
+  for {set round 0} {$round < 3} {incr round} {
+    # A swapped cell drops the estimated parasitics of its nets, the trunk net
+    # that other tiles hang on among them, and every tile below that net then
+    # reads early until the next estimate (u_tile1 read 20 ps early at SS after
+    # u_tile0's stages were swapped, in the first trial of this step). So every
+    # chain is swapped at once and the parasitics are estimated again before
+    # each reading, and every tile is decided before any chain is rebuilt.
+    set chains {}
+    foreach name $names {
+      lassign [dict get $::taps $name] prefix net count cells minimum chain_cell
+      set stages [lrange $cells 0 end-1]
+      if {[llength $stages] < 2} continue
+      dict set chains $name [list $stages [chain_lvt_count $stages]]
+    }
+    set readings {}
+    foreach {kind share} {now -1 rvt 0 lvt 1} {
+      if {$share >= 0} {
+        dict for {name chain} $chains {
+          lassign $chain stages lvt
+          set_chain_flavours $stages [expr {$share * [llength $stages]}]
+        }
+        estimate_parasitics -placement
+      }
+      dict for {name chain} $chains {
+        lassign $chain stages lvt
+        dict set readings $name $kind [lmap corner $::repair_corners { pin_clock_arrival [sink_pin $name] $corner }]
+        if {$kind eq "rvt"} {
+          set first [[lindex $stages 0] getName]/A
+          set last [[lindex $stages end] getName]/A
+          dict set readings $name delays [lmap corner $::repair_corners {
+            expr {([pin_clock_arrival $last $corner] - [pin_clock_arrival $first $corner]) / double([llength $stages] - 1)}
+          }]
+        }
+      }
+    }
+    dict for {name chain} $chains {
+      lassign $chain stages lvt
+      set_chain_flavours $stages $lvt
+    }
+    set plans {}
+    dict for {name chain} $chains {
+      lassign $chain stages lvt
+      lassign [dict get $::taps $name] prefix net count cells minimum chain_cell
+      set targets [dict get $::targets $name]
+      set pins [dict get $readings $name now]
+      set rvt_pins [dict get $readings $name rvt]
+      set delays [dict get $readings $name delays]
+      set shifts [lmap pin [dict get $readings $name lvt] old $rvt_pins { expr {($pin - $old) / double([llength $stages])} }]
+      set now [tcl::mathfunc::max {*}[lmap pin $pins target $targets { expr {abs($pin - $target)} }]]
+      set best [list $count $lvt]
+      set best_error $now
+      set best_cost [expr {$now + 0.25 * $count}]
+      for {set length [expr {max($minimum, 1)}]} {$length <= $::tile_chain_limit} {incr length} {
+        for {set swaps 0} {$swaps <= $length} {incr swaps} {
+          set error 0.0
+          foreach pin $rvt_pins delay $delays shift $shifts target $targets {
+            set error [expr {max($error, abs($pin + ($length - $count) * $delay + $swaps * $shift - $target))}]
+          }
+          set cost [expr {$error + 0.25 * $length}]
+          if {$cost < $best_cost - 1.0} { set best [list $length $swaps]; set best_error $error; set best_cost $cost }
+        }
+      }
+      lassign $best length swaps
+      if {$length == $count && $swaps == $lvt} continue
+      puts [format "cts: %s off by %s ps, stage %s ps, LVT shift %s ps: %d stages with %d LVT -> %d with %d, predicted within %.1f ps" \
+        $name [join [lmap pin $pins target $targets { format %.1f [expr {$pin - $target}] }] /] \
+        [join [lmap value $delays { format %.1f $value }] /] [join [lmap value $shifts { format %.1f $value }] /] \
+        $count $lvt $length $swaps $best_error]
+      dict set plans $name $best
+    }
+    dict for {name plan} $plans {
+      lassign [dict get $::taps $name] prefix net count cells minimum chain_cell
+      lassign $plan length swaps
+      if {$length != $count} {
+        remove_tap $name $cells
+        set cells [build_tap $name $prefix $net $length $chain_cell]
+        dict set ::taps $name [list $prefix $net $length $cells $minimum $chain_cell]
+      }
+      set_chain_flavours [lrange $cells 0 end-1] $swaps
+    }
+    global_connect
+    estimate_parasitics -placement
+    if {![dict size $plans]} break
+  }
+}
+
 tune_taps $tiles
+# On trial and off unless CHAIN_MIX is 1 (make TOP_CHAIN_MIX=1): every signed-off
+# layout was built with RVT chains, and no top has yet been routed with mixed ones.
+if {[info exists ::env(CHAIN_MIX)] && $::env(CHAIN_MIX) eq "1"} {
+  mix_tile_chains $tiles
+  tune_taps $tiles
+}
 foreach tile $tiles {
   set offsets [lmap corner $repair_corners target [dict get $targets $tile] {
     format %.1f [expr {$target - [pin_clock_arrival $tile/clk $corner]}]

@@ -12,7 +12,7 @@ open_top_corners $build_dir/4_place.odb
 set block [ord::get_db_block]
 set_wire_parasitics
 restrict_to_primary_vt
-set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_min_routing_layer-$max_routing_layer
 write_flow_sdc $func_sdc $flow_sdc
 read_sdc $flow_sdc
 

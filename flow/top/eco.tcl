@@ -187,7 +187,7 @@ if {[dict size $nets] == 0} {
 # Route every net globally for the guides of the new nets
 # The router keeps the wires it reads, so the other guides steer only the nets
 # that it rips up near markers.
-set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_min_routing_layer-$max_routing_layer
 foreach {layer adjustment} $routing_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }

@@ -33,7 +33,7 @@ report_stage_time repair_design $start
 # The tiles' abstracts block M1 to M5 and two thirds of M6, so the buses over
 # the tiles use the free M6 tracks and M7. M2 and M3 get a larger adjustment
 # than the rest, to move wire up and keep detailed routing short.
-set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_min_routing_layer-$max_routing_layer
 foreach {layer adjustment} $routing_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }

@@ -16,7 +16,7 @@ if {![grt::have_routes]} {
   error "$odb holds no global routes"
 }
 set_wire_parasitics
-set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_min_routing_layer-$max_routing_layer
 read_flow_sdc
 estimate_parasitics -global_routing
 

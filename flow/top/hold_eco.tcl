@@ -24,7 +24,7 @@ open_top_corners $build_dir/6_grt.odb
 set block [ord::get_db_block]
 set_wire_parasitics
 read_flow_sdc
-set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_min_routing_layer-$max_routing_layer
 foreach {layer adjustment} $routing_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }

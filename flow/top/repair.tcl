@@ -11,7 +11,7 @@ open_top_corners $build_dir/5_1_cts.odb
 set block [ord::get_db_block]
 set_wire_parasitics
 restrict_to_primary_vt
-set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_min_routing_layer-$max_routing_layer
 
 # Read the constraints against the built tree
 # With the tree built, the port budgets count from the registers' mean arrival.

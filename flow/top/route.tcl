@@ -15,7 +15,7 @@ set route_iterations $::env(TOP_ROUTE_ITERATIONS)
 set keep_markers $::env(TOP_ROUTE_KEEP_MARKERS)
 read_db $build_dir/6_1_hold.odb
 set block [ord::get_db_block]
-set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_min_routing_layer-$max_routing_layer
 if {![grt::have_routes]} {
   error "6_1_hold.odb holds no global routes"
 }

@@ -21,11 +21,20 @@ TOP_OPENROAD = $(TOP_ENV) openroad -no_init -no_splash -exit
 # only when one of its inputs has new content, not on a new time stamp. The tile
 # views are hashed but not named as prerequisites, so that make never runs the
 # tile flow from here.
+# A stage's stamp: its inputs' hashes, and the trial setting of the clock
+# layers where it is set and the stage routes or estimates clock nets, so that a
+# default stamp is as it was before the setting existed
 define top_stamp
 @mkdir -p $(dir $@)
-@sha256sum $(filter-out FORCE,$^) $(2) > $@.new
+@{ sha256sum $(filter-out FORCE,$^) $(2); $(if $(and $(TOP_CLOCK_MIN_LAYER),$(filter $(TOP_CLOCK_STAGES),$(notdir $@))),echo "clock_min_layer $(TOP_CLOCK_MIN_LAYER)";) } > $@.new
 @if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
+
+# Lowest layer of the clock nets' routes, in the stages that set it: empty
+# leaves it at the signal range's (flow/top/settings.tcl); M4 on trial
+TOP_CLOCK_MIN_LAYER ?=
+TOP_CLOCK_STAGES := cts_tree cts repair grt hold_eco grt_check route eco
+export CLOCK_MIN_LAYER := $(TOP_CLOCK_MIN_LAYER)
 
 $(TOP_BUILD)/stamps/synth: flow/top/synth.tcl $(TOP_RTL) FORCE
 	$(top_stamp)
@@ -54,8 +63,14 @@ TOP_KIT := $(FLOW_HOME)/platforms/asap7
 
 $(TOP_BUILD)/stamps/cts_tree: flow/top/cts_tree.tcl $(TOP_BACKEND) FORCE
 	$(call top_stamp,,$(TOP_BUILD)/4_place.odb $(TOP_TILE_TIMING))
+# The tiles' clock chains: 0 builds them of RVT stages, as in every signed-off
+# layout; 1 also balances each between SS and FF with LVT stages
+# (flow/top/cts.tcl), on trial. The setting is in the stamp when it is not 0.
+TOP_CHAIN_MIX ?= 0
 $(TOP_BUILD)/stamps/cts: flow/top/cts.tcl $(TOP_BACKEND) $(TOP_BUILD)/5_1_cts_tree.odb FORCE
-	$(call top_stamp,,$(TOP_TILE_TIMING))
+	@mkdir -p $(dir $@)
+	@{ sha256sum $(filter-out FORCE,$^) $(TOP_TILE_TIMING); $(if $(TOP_CLOCK_MIN_LAYER),echo "clock_min_layer $(TOP_CLOCK_MIN_LAYER)";) $(if $(filter-out 0,$(TOP_CHAIN_MIX)),echo "chain_mix $(TOP_CHAIN_MIX)";) } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 $(TOP_BUILD)/stamps/repair: flow/top/repair.tcl $(TOP_BACKEND) $(TOP_BUILD)/5_1_cts.odb FORCE
 	$(top_stamp)
 $(TOP_BUILD)/stamps/grt: flow/top/grt.tcl flow/top/legalize.tcl $(TOP_BACKEND) $(TOP_BUILD)/5_2_repair.odb FORCE
@@ -66,11 +81,11 @@ $(TOP_BUILD)/stamps/grt_check: flow/top/grt_check.tcl $(TOP_BACKEND) $(TOP_BUILD
 	$(top_stamp)
 $(TOP_BUILD)/stamps/route: flow/top/route.tcl $(TOP_BACKEND) $(TOP_BUILD)/6_1_hold.odb FORCE
 	@mkdir -p $(dir $@)
-	@{ sha256sum $(filter-out FORCE,$^); echo "iterations $(TOP_ROUTE_ITERATIONS) keep_markers $(TOP_ROUTE_KEEP_MARKERS)"; } > $@.new
+	@{ sha256sum $(filter-out FORCE,$^); echo "iterations $(TOP_ROUTE_ITERATIONS) keep_markers $(TOP_ROUTE_KEEP_MARKERS)"; $(if $(TOP_CLOCK_MIN_LAYER),echo "clock_min_layer $(TOP_CLOCK_MIN_LAYER)";) } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 $(TOP_BUILD)/stamps/eco: flow/top/eco.tcl flow/top/hold_recover.tcl flow/common/eco.tcl $(TOP_BACKEND) $(TOP_BUILD)/7_route.odb FORCE
 	@mkdir -p $(dir $@)
-	@{ sha256sum $(filter-out FORCE,$^); echo "iterations $(TOP_ECO_ITERATIONS) keep_markers $(TOP_ECO_KEEP_MARKERS)"; } > $@.new
+	@{ sha256sum $(filter-out FORCE,$^); echo "iterations $(TOP_ECO_ITERATIONS) keep_markers $(TOP_ECO_KEEP_MARKERS)"; $(if $(TOP_CLOCK_MIN_LAYER),echo "clock_min_layer $(TOP_CLOCK_MIN_LAYER)";) } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 $(TOP_BUILD)/stamps/vt: flow/top/vt_swap.tcl $(TOP_BACKEND) $(TOP_BUILD)/7_1_eco.odb FORCE
 	$(top_stamp)
@@ -119,7 +134,7 @@ $(TOP_BUILD)/5_1_cts_tree.odb: $(TOP_BUILD)/stamps/cts_tree
 	$(TOP_BACKEND_OPENROAD) -log $(TOP_BUILD)/reports/cts_tree.log flow/top/cts_tree.tcl
 
 $(TOP_BUILD)/5_1_cts.odb: $(TOP_BUILD)/stamps/cts
-	$(TOP_BACKEND_OPENROAD) -log $(TOP_BUILD)/reports/cts.log flow/top/cts.tcl
+	CHAIN_MIX=$(TOP_CHAIN_MIX) $(TOP_BACKEND_OPENROAD) -log $(TOP_BUILD)/reports/cts.log flow/top/cts.tcl
 
 $(TOP_BUILD)/5_2_repair.odb: $(TOP_BUILD)/stamps/repair
 	$(TOP_BACKEND_OPENROAD) -log $(TOP_BUILD)/reports/repair.log flow/top/repair.tcl
