@@ -464,17 +464,16 @@ if {$root_buffers} {
 # A tile near the clock port hangs on a long chain of short wires, whose delay
 # is nearly all its buffers'. By the kit's tables an RVT BUFx6f stage at about
 # 1 fF takes 24.9 ps at SS and 11.8 ps at FF (2.1 : 1), while the top's tree
-# reaches the tiles' targets at 1.78 : 1, so such a tile comes late at SS and
-# early at FF whatever the chain's length: on repair-2 u_tile0, u_tile4 and
-# u_tile5 were 13.8, 17.6 and 10.4 ps late at SS and 15.3, 13.7 and 14.2 ps
-# early at FF (make report-clock-offsets), and u_tile0's chain stood at the
-# limit of 16 stages. An LVT stage takes 18.7 and 9.9 ps there, so a chain of
+# reaches the tiles' targets at about 1.78 : 1, so such a tile comes late at
+# SS and early at FF at any length of an RVT chain. An LVT stage takes 18.7
+# and 9.9 ps there, so a chain of
 # RVT and LVT stages has two degrees of freedom, its length and its count of
 # LVT stages, and can meet both corners. On each tile's own chain the stage
 # delay is measured with every stage RVT, and the shift of a stage swapped to
 # LVT with every stage swapped; the length and LVT count that bring the worse
 # corner nearest its target are built, the LVT stages from the trunk end, and
 # measured again. The post-route retune swaps further RVT stages from there.
+# The trials of this step are in runs/clock_retune.rst.
 # A mixed chain takes at most this many stages
 set tile_chain_limit 24
 proc set_chain_flavours {stages lvt_count} {
@@ -495,10 +494,9 @@ proc mix_tile_chains {names} {
   for {set round 0} {$round < 3} {incr round} {
     # A swapped cell drops the estimated parasitics of its nets, the trunk net
     # that other tiles hang on among them, and every tile below that net then
-    # reads early until the next estimate (u_tile1 read 20 ps early at SS after
-    # u_tile0's stages were swapped, in the first trial of this step). So every
-    # chain is swapped at once and the parasitics are estimated again before
-    # each reading, and every tile is decided before any chain is rebuilt.
+    # reads early until the next estimate. So every chain is swapped at once
+    # and the parasitics are estimated again before each reading, and every
+    # tile is decided before any chain is rebuilt.
     set chains {}
     foreach name $names {
       lassign [dict get $::taps $name] prefix net count cells minimum chain_cell

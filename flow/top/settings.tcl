@@ -65,9 +65,8 @@ set max_routing_layer M7
 # while the router, free down to M2, laid 76% of the register tree's wire on
 # M2 and M3, at 45.3 ohm/um in extraction against M5's 19.3 (repair-2 at SS,
 # scripts/clock_wire_rc.py). The tiles' chains are fitted on those estimates,
-# and from the tree's estimates to the routed top of repair-1 the tiles moved
-# 3 to 51 ps at SS against the top's registers, a different amount for each.
-# M2 by default, as in every signed-off layout; M4 on trial (make
+# and routing then moves each tile by its own amount against the top's
+# registers. M2 by default, as in every signed-off layout; M4 on trial (make
 # TOP_CLOCK_MIN_LAYER=M4, runs/clock_retune.rst).
 set clock_min_routing_layer $min_routing_layer
 if {[info exists ::env(CLOCK_MIN_LAYER)] && $::env(CLOCK_MIN_LAYER) ne ""} {
