@@ -466,9 +466,9 @@ if {$root_buffers} {
 # 1 fF takes 24.9 ps at SS and 11.8 ps at FF (2.1 : 1), while the top's tree
 # reaches the tiles' targets at about 1.78 : 1, so such a tile comes late at
 # SS and early at FF at any length of an RVT chain. An LVT stage takes 18.7
-# and 9.9 ps there, so a chain of
-# RVT and LVT stages has two degrees of freedom, its length and its count of
-# LVT stages, and can meet both corners. On each tile's own chain the stage
+# and 9.9 ps there, so a chain of RVT and LVT stages has two degrees of
+# freedom, its length and its count of LVT stages, and can meet both corners
+# on the estimates. On each tile's own chain the stage
 # delay is measured with every stage RVT, and the shift of a stage swapped to
 # LVT with every stage swapped; the length and LVT count that bring the worse
 # corner nearest its target are built, the LVT stages from the trunk end, and
