@@ -240,7 +240,16 @@ With M5 closed over the strip, a densely pinned edge can be reached only on M4 f
 to M5 then crowd just outside the tile. Their strip markers barely fell from iteration 1 to 2 (1,327 to 1,224), while
 the markers elsewhere followed repair-1's (1,201 against 1,248).
 
-Two courses are left:
+The M4 keep-outs have a likelier and smaller cause in the windows themselves. M4's end-of-line keep-out
+(``LEF58_EOLKEEPOUT`` in the kit's technology LEF) reaches 24.25 nm beside a line end, 24 nm in the database's 1 nm
+units, and 48 nm along it. Grown by the spacing, 24 nm, a window ends exactly at the keep-out's side, so the closure
+touches the keep-out of the pin's own line end on every pin, a line end that in the tile itself has nothing beside
+it. ``make tile-views TILE_ABSTRACT_WINDOWS=2`` grows each window one unit past the layer's keep-out: on M4 and M5 by
+49 nm along the layer's direction and 25 nm across it, which still closes the next track. Written from repair-1's
+tile at SS into a scratch folder, that abstract closes the M4 strips with 1,359 obstructions around 2,498 pin windows
+and the M5 strips with 360 around 298. No top has been routed against it.
+
+Two further courses are left:
 
 * a window on the layer above each pin, within the pin's own footprint, so that a via can land on the pin, with
   ``check-tile-routing``'s allowance for that via and its landing stated;

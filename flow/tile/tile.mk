@@ -55,8 +55,9 @@ $(TILE_BUILD)/stamps/final: flow/tile/final.tcl $(TILE_BACKEND) $(TILE_BUILD)/ro
 $(TILE_BUILD)/stamps/gds: flow/tile/stream.sh $(TILE_BUILD)/final.def FORCE
 	$(tile_stamp)
 # The abstract's edge strips: 0 leaves them open, as every signed-off layout
-# has them; 1 closes them but for a window at each pin (flow/tile/views.tcl),
-# on trial. The setting is in the stamp.
+# has them; 1 closes them but for a window at each pin, grown by the layer's
+# spacing, and 2 with windows grown past the line-end keep-out
+# (flow/tile/views.tcl), both on trial. The setting is in the stamp.
 TILE_ABSTRACT_WINDOWS ?= 0
 $(TILE_BUILD)/stamps/views: flow/tile/views.tcl flow/tile/abstract_strips.py flow/tile/view_early_outputs.py flow/common/corners.tcl flow/tile/backend.tcl $(TILE_COMMON) $(TILE_SDC) $(TILE_BUILD)/final.odb $(TILE_BUILD)/final.def FORCE
 	@mkdir -p $(dir $@)

@@ -373,7 +373,9 @@ if {$corner eq "SS"} {
   # The closures are on trial and stay off unless ABSTRACT_WINDOWS is 1 (make
   # TILE_ABSTRACT_WINDOWS=1): every signed-off layout was routed against the
   # open strips, and no top has yet been routed clean against the closed ones.
-  set pin_windows [expr {[info exists ::env(ABSTRACT_WINDOWS)] && $::env(ABSTRACT_WINDOWS) eq "1"}]
+  set window_setting [expr {[info exists ::env(ABSTRACT_WINDOWS)] ? $::env(ABSTRACT_WINDOWS) : 0}]
+  if {$window_setting ni {0 1 2}} { error "views: ABSTRACT_WINDOWS is $window_setting, not 0, 1 or 2" }
+  set pin_windows [expr {$window_setting != 0}]
   set windows {}
   foreach bterm [$block getBTerms] {
     foreach bpin [$bterm getBPins] {
@@ -389,13 +391,34 @@ if {$corner eq "SS"} {
     }
   }
   set closures {}
+  # Grow the windows past the line-end keep-out
+  # Grown by the spacing, a window ends exactly where the end-of-line keep-out
+  # of the pin's own line end does (24 nm beside it on M4 and M5), and the
+  # router counts the closure that touches it. With ABSTRACT_WINDOWS=2 each
+  # window reaches one database unit past the keep-out, along the layer's
+  # direction by its forward extension and across it by its side extension.
   foreach layer [expr {$pin_windows ? {M1 M2 M3 M4 M5} : {}}] {
-    set grow [[[ord::get_db_tech] findLayer $layer] getSpacing]
+    set tech_layer [[ord::get_db_tech] findLayer $layer]
+    set along [$tech_layer getSpacing]
+    set across $along
+    if {$window_setting == 2} {
+      foreach rule [$tech_layer getTechLayerEolKeepOutRules] {
+        set along [expr {max($along, [$rule getForwardExt] + 1)}]
+        set across [expr {max($across, [$rule getSideExt] + 1)}]
+      }
+    }
+    if {[$tech_layer getDirection] eq "HORIZONTAL"} {
+      set grow_x $along
+      set grow_y $across
+    } else {
+      set grow_x $across
+      set grow_y $along
+    }
     set grown {}
     if {[dict exists $windows $layer]} {
       foreach box [dict get $windows $layer] {
         lassign $box x_low y_low x_high y_high
-        lappend grown [list [expr {$x_low - $grow}] [expr {$y_low - $grow}] [expr {$x_high + $grow}] [expr {$y_high + $grow}]]
+        lappend grown [list [expr {$x_low - $grow_x}] [expr {$y_low - $grow_y}] [expr {$x_high + $grow_x}] [expr {$y_high + $grow_y}]]
       }
     }
     set count 0
@@ -405,7 +428,9 @@ if {$corner eq "SS"} {
         incr count
       }
     }
-    if {[llength $strips($layer)]} { puts "Abstract $layer: strips closed by $count obstructions, [llength $grown] pin windows" }
+    if {[llength $strips($layer)]} {
+      puts "Abstract $layer: strips closed by $count obstructions, [llength $grown] pin windows grown by $grow_x and $grow_y dbu"
+    }
   }
 
   set source [open $lef_file.raw]
@@ -413,7 +438,8 @@ if {$corner eq "SS"} {
   close $source
   set channel [open $lef_file w]
   if {$pin_windows} {
-    puts $channel "# cms_tile abstract from the routed $build_dir/final.odb. M1 to M5 are obstructed whole but for a window of the layer's spacing around each pin's shapes at the pin edges, and M6 except in the bands kept for the top."
+    set window_text [expr {$window_setting == 2 ? "grown past the line-end keep-out" : "of the layer's spacing"}]
+    puts $channel "# cms_tile abstract from the routed $build_dir/final.odb. M1 to M5 are obstructed whole but for a window $window_text around each pin's shapes at the pin edges, and M6 except in the bands kept for the top."
   } else {
     puts $channel "# cms_tile abstract from the routed $build_dir/final.odb. M1 to M5 are obstructed whole but for the tile's own shapes at the pin edges, and M6 except in the bands kept for the top."
   }
