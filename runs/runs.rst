@@ -1139,6 +1139,18 @@ One row for each run of the flow that decided something, failed ones included. S
      - (not routed)
      - 82,640
      - :doc:`clock_retune`
+   * - release-2
+     - both
+     - ``make signoff`` from a clean checkout of commit ``dfa622f``: tile ``--release`` SIGNOFF PASS, 27 checks
+       (lock not applicable, passed on its own); the top's route equal to repair-1's iteration by iteration, clean
+       after 96.8 min of detailed routing, peak 30.7 GB (the rest in :doc:`release2`)
+     - +16.2 (tile)
+     - 0
+     - +10.9 (tile, FF)
+     - 0
+     - 0
+     - (not read)
+     - :doc:`release2`
 
 RTL freeze
 ----------

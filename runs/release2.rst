@@ -1,0 +1,59 @@
+Release build 2: ``make signoff`` from a clean checkout (release-2)
+===================================================================
+
+What ran
+--------
+
+``make signoff`` at commit ``dfa622f``, in a fresh ``git clone`` of the repository with ``build/`` linked to an empty
+folder, on this machine (15 cores, 47 GB), from 02:38 UTC on 2026-12-27. Every stage ran on its pinned thread count:
+the tile's flow on 5, the top's back end on 8, its route and ECO on 12, the tile's sign-off on 4 and the top's RTL
+checks on 2 beside the top's flow. Both levels are signed off with ``--release`` (``flow/signoff.mk``). The two
+clock-tree trials of ``runs/clock_retune.rst`` ran beside the top's first stages, on 4 and 2 threads, from 03:00 to
+04:45 UTC.
+
+The clone stood in a folder with no ``../shared/lock`` beside it, so the tile's sign-off found no lock to compare and
+marked ``lock`` not applicable. ``signoff run signoff/cms_tile.toml --only lock`` in the same checkout, with the lock
+then in reach, passed its 2 items, and the top's sign-off had it in reach from the start.
+
+Step times so far, from ``build/signoff_times.txt``:
+
+.. code-block:: text
+
+   tile_flow 4444 s exit 0
+   top_rtl_checks 5321 s exit 0
+   tile_signoff 9095 s exit 0
+
+Every step took longer than in repair-1's ``make signoff`` (tile flow 3,061 s when run alone, the tile's sign-off
+6,778 s, the top's RTL checks 4,236 s), with the same thread counts and results.
+
+The tile
+--------
+
+``signoff run signoff/cms_tile.toml -j 4 --release`` (9,095 s, beside the top's flow):
+
+.. code-block:: text
+
+   PASS  record       23 of 23 items passed, 0 s
+   SIGNOFF PASS cms_tile: 27 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults
+
+Its figures are repair-1's: setup +16.16 ps at SS, hold +10.919 ps at FF, 3.7039 mW, 6,076.5 um2 of die, 17,340 timed
+endpoints. The tile's ``final.def`` is equal byte for byte to repair-1's, and its route gave the same violation
+counts after each iteration (6,620, 877, 623, 17, ...).
+
+The top's route
+---------------
+
+The top's flow reproduced repair-1 stage by stage: ``1_synth.v`` equal byte for byte, the global route's congestion
+report and the hold ECO's summary equal. The detailed route gave repair-1's violation counts after each of its 10
+iterations and ended clean:
+
+.. code-block:: text
+
+   18389, 2382, 1305, 21, 2, 2, 1, 1, 1, 0
+   detailed_route   5810.9 s   (repair-1: 4380.1 s)
+   peak 30,681.21 MB on 12 threads   (repair-1: 30,606.49 MB)
+
+The route ran from 05:10 to 06:47 UTC, with the tile's sign-off beside it on 4 threads until 06:24.
+
+When this record was first committed, the post-route ECO was running; the rest of the run follows below as it
+ended.
