@@ -55,5 +55,7 @@ iterations and ended clean:
 
 The route ran from 05:10 to 06:47 UTC, with the tile's sign-off beside it on 4 threads until 06:24.
 
-When this record was first committed, the post-route ECO was running; the rest of the run follows below as it
-ended.
+The post-route ECO's full reroute (``eco_route.rpt`` and ``eco_repairs.rpt`` equal to repair-1's) took 5,747.3 s of
+detailed routing (repair-1: 4,860.0 s), from 06:47 to 08:24 UTC, and the flavour swap 182.0 s.
+
+The rest of the run follows below as it ended.
