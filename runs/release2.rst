@@ -22,6 +22,7 @@ Step times so far, from ``build/signoff_times.txt``:
    tile_flow 4444 s exit 0
    top_rtl_checks 5321 s exit 0
    tile_signoff 9095 s exit 0
+   top_flow 17885 s exit 0
 
 Every step took longer than in repair-1's ``make signoff`` (tile flow 3,061 s when run alone, the tile's sign-off
 6,778 s, the top's RTL checks 4,236 s), with the same thread counts and results.
@@ -57,5 +58,10 @@ The route ran from 05:10 to 06:47 UTC, with the tile's sign-off beside it on 4 t
 
 The post-route ECO's full reroute (``eco_route.rpt`` and ``eco_repairs.rpt`` equal to repair-1's) took 5,747.3 s of
 detailed routing (repair-1: 4,860.0 s), from 06:47 to 08:24 UTC, and the flavour swap 182.0 s.
+
+The flavour swap, the chain retune, ``final``, the GDS and the views followed. The top's flow step took 17,885 s
+(repair-1: 13,431 s, before the retune existed) and ended at 08:50 UTC. Its outputs are repair-2's: the retune's
+report (``clock_retune.rpt``), ``final_summary.rpt`` and ``final_cells.rpt`` equal, ``final.def`` equal apart from
+its date line, ``final.v`` and the five files of the top's views equal byte for byte.
 
 The rest of the run follows below as it ended.
