@@ -64,4 +64,30 @@ The flavour swap, the chain retune, ``final``, the GDS and the views followed. T
 report (``clock_retune.rpt``), ``final_summary.rpt`` and ``final_cells.rpt`` equal, ``final.def`` equal apart from
 its date line, ``final.v`` and the five files of the top's views equal byte for byte.
 
+The own scripts, ahead of the top's sign-off
+---------------------------------------------
+
+The top's sign-off (``signoff run signoff/cobar_cms.toml -j 12 --release``) started at 08:50 UTC. Once it had
+written the layout and the parasitics that the own scripts read, ``make signoff-checks`` ran by hand in the same
+checkout beside it, from 08:52 to 09:07 UTC, into ``build/checks_early``:
+
+.. code-block:: text
+
+   scan_shift: PASS, 4 chains shift 4074 flops
+   scan_shift: PASS, 41 chains shift 44465 flops
+   SS     setup            +3.3  ok
+   SS     hold            +21.1  ok
+   FF     setup          +221.1  ok
+   FF     hold             +4.5  ok
+   PENDING ir_top cannot run: build/signoff/cobar_cms/report.json not found
+   ir_placements: FAIL, 1 misses
+   layout_targets: PASS
+   tile_routing: FAIL, 8 of 8 tiles with top wiring below M6
+   signoff-checks: failed: check-ir-placements check-tile-routing
+
+These are repair-2's figures: the worst flat setup +3.3 ps at SS from ``core1_req_addr[9]`` into ``u_tile1``, and
+6,536 top shapes below M6 over the tiles (823, 1,062, 693, 749, 930, 727, 675 and 877 a tile). The IR script failed
+because it reads the top's sign-off report, which did not yet exist; ``make signoff`` runs it again after the
+sign-off.
+
 The rest of the run follows below as it ended.
