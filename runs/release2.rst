@@ -23,6 +23,7 @@ Step times so far, from ``build/signoff_times.txt``:
    top_rtl_checks 5321 s exit 0
    tile_signoff 9095 s exit 0
    top_flow 17885 s exit 0
+   top_signoff 4516 s exit 0 (from the sign-off's own log; the step's line is written when the step ends)
 
 Every step took longer than in repair-1's ``make signoff`` (tile flow 3,061 s when run alone, the tile's sign-off
 6,778 s, the top's RTL checks 4,236 s), with the same thread counts and results.
@@ -90,4 +91,19 @@ These are repair-2's figures: the worst flat setup +3.3 ps at SS from ``core1_re
 because it reads the top's sign-off report, which did not yet exist; ``make signoff`` runs it again after the
 sign-off.
 
-The rest of the run follows below as it ended.
+The top
+-------
+
+``signoff run signoff/cobar_cms.toml -j 12 --release`` (4,516 s, from 08:50 to 10:06 UTC):
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  slack        36 of 36 items passed, 364 s
+   PASS  drc          3 of 3 items passed, 4516 s
+   PASS  record       24 of 24 items passed, 0 s
+   SIGNOFF PASS cobar_cms: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Its figures are repair-2's: setup +7.266 ps at SS, hold +4.476 ps at FF, 226.8 mW, 63,781 timed endpoints, 1,786
+excepted endpoints and 978,050 um of wire. ``make signoff`` then began its own-scripts step; when this record was
+committed that step was running.

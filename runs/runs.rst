@@ -1142,14 +1142,15 @@ One row for each run of the flow that decided something, failed ones included. S
    * - release-2
      - both
      - ``make signoff`` from a clean checkout of commit ``dfa622f``: tile ``--release`` SIGNOFF PASS, 27 checks
-       (lock not applicable, passed on its own); the top's route equal to repair-1's iteration by iteration, clean
-       after 96.8 min of detailed routing, peak 30.7 GB (the rest in :doc:`release2`)
-     - +16.2 (tile)
+       (lock not applicable, passed on its own); top ``--release`` SIGNOFF PASS, 30 checks; repair-1's route, clean
+       after 96.8 min of detailed routing, peak 30.7 GB; repair-2's final database; own scripts: tile routing fails
+       as listed
+     - +7.3
      - 0
-     - +10.9 (tile, FF)
+     - +4.5 (FF)
      - 0
      - 0
-     - (not read)
+     - 10,096 (sign-off)
      - :doc:`release2`
 
 RTL freeze
