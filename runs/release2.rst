@@ -23,7 +23,7 @@ Step times so far, from ``build/signoff_times.txt``:
    top_rtl_checks 5321 s exit 0
    tile_signoff 9095 s exit 0
    top_flow 17885 s exit 0
-   top_signoff 4516 s exit 0 (from the sign-off's own log; the step's line is written when the step ends)
+   top_signoff 4527 s exit 0
 
 Every step took longer than in repair-1's ``make signoff`` (tile flow 3,061 s when run alone, the tile's sign-off
 6,778 s, the top's RTL checks 4,236 s), with the same thread counts and results.
@@ -106,4 +106,4 @@ The top
 
 Its figures are repair-2's: setup +7.266 ps at SS, hold +4.476 ps at FF, 226.8 mW, 63,781 timed endpoints, 1,786
 excepted endpoints and 978,050 um of wire. ``make signoff`` then began its own-scripts step; when this record was
-committed that step was running.
+committed, that step had passed the scans and flat timing and was running the IR script (10:25 UTC).
